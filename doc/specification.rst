@@ -1,0 +1,313 @@
+Boonville-GEMM specification
+============================
+
+Boonville-GEMM is the FP64 matrix engine of the accelerator, one of 32 on the die.
+It computes C = A x B for a result tile of 2 x ``TILE_ROWS`` rows by 16 columns
+over an inner dimension K = 64 by the Ozaki method: every operand is cut into seven
+signed int8 slices, the slice products are summed exactly in int8 arrays, and the
+partial sums are recombined in wide fixed point and rounded once to FP64. It is a
+hard macro in ASAP7 at 1.125 GHz (889 ps) with two levels, the top ``gemm`` and
+the tile ``gemm_tile``, which is hardened once and placed eight times in a 2 x 4
+array. The ports, stream formats and registers are given in the interface
+document; this document gives the function, the units and their timing, the
+memories, the clocks and resets, and the floorplan.
+
+``TILE_ROWS``, the MAC rows per tile, is a constant of the package ``gemm_pkg``
+and is 8. It may lie between 6 and 8 and is never overridden at an instance.
+
+Arithmetic
+----------
+
+The reference model ``model/gemm_model.py`` defines every result bit. The RTL is
+bit-exact to it.
+
+Operands
+~~~~~~~~
+
+An operand with sign s, biased exponent e and fraction f has the significand
+m = 2^52 + f (m = f when e = 0) and the exponent e' = max(e, 1). An operand with
+e = 2047 is special (an infinity or a NaN). The exponent scans give E_A(i), the
+largest e' in row i of A, and E_B(j), the largest e' in column j of B, taken over
+all 64 values of k, special operands included. The flags N_A(i) and N_B(j) are set
+when row i or column j holds a special operand.
+
+Alignment and recoding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The splitter forms the aligned value X = (-1)^s ((2m) >> (E - e')), with E the
+operand's row or column exponent and the bits shifted out dropped, so
+|X| < 2^54. A special operand is aligned as if its fraction were zero; its results
+are replaced later. X is taken as a 56-bit two's complement number with bytes
+u_0 (most significant) to u_6, and recoded into seven digits D_0 to D_6 in
+[-128, 127] with X = sum D_s 2^(8(6 - s)):
+
+- c_6 = 0;
+- for s = 6 down to 1: v = u_s + c_s (0 to 256), D_s = v - 256 when v >= 128,
+  else v, and c_(s-1) = 1 when v >= 128;
+- D_0 = u_0 taken as signed, plus c_0.
+
+Since |X| < 2^54, |D_0| <= 64.
+
+Products and weights
+~~~~~~~~~~~~~~~~~~~~
+
+The pairs (s, t) with s + t <= 6 are kept: 28 pairs in seven weights w = s + t.
+For each weight, each element accumulates
+
+  R_w(i, j) = sum over k = 0..63 and over s = 0..w of D_s(A(i, k)) D_(w-s)(B(k, j)).
+
+At most 7 x 64 products of magnitude at most 2^14 are summed, so |R_w| < 2^23 and
+the int32 accumulator cannot overflow.
+
+Recombination
+~~~~~~~~~~~~~
+
+S(i, j) = sum over w of R_w(i, j) 2^(8(6 - w)), computed exactly. |S| < 2^70, so a
+74-bit signed adder is exact; the sum is stored sign-extended in a 128-bit word.
+
+Rounding
+~~~~~~~~
+
+The result is the real number S x 2^(E_A(i) + E_B(j) - 2104) rounded to FP64,
+nearest with ties to even, with subnormal results and overflow to infinity. A zero
+sum gives +0. A non-zero sum whose magnitude rounds to zero gives a zero of the
+sum's sign. When N_A(i) or N_B(j) is set, the result is the default NaN
+0x7FF8000000000000 instead. A finite sum that rounds to infinity sets the status
+bit ``overflow``; an operand that is special sets ``invalid``.
+
+The result is not in general the correctly rounded product of A and B: the bits
+that the alignment drops and the pairs with s + t > 6 are left out. It is exactly
+the model's.
+
+Units
+-----
+
+=============  ======  ==========================================================
+unit           level   module
+=============  ======  ==========================================================
+load           top     ``gemm_load``: operand stream, raw memory writes, exponent
+                       scans and special flags into two banks
+splitter       top     ``gemm_splitter``, two ``gemm_split_lane`` (A and B)
+A feeder       top     ``gemm_a_feeder``
+B feeder       top     ``gemm_b_feeder``
+tile           tile    ``gemm_tile`` with 32 ``gemm_mac_cell``
+recombiner     top     ``gemm_recombiner`` with the eight sum memories
+rounder        top     ``gemm_rounder``, two ``gemm_round_lane``
+ring           both    ``gemm_ring_node``, ``gemm_top_ring``, ``gemm_tile_ring``,
+                       ``gemm_status``
+control        top     ``gemm_control``
+wrappers       both    ``gemm_sram_256x256``, ``gemm_sram_256x128``,
+                       ``gemm_regfile_64x64``, ``gemm_clock_gate``, ``gemm_sync``
+=============  ======  ==========================================================
+
+Load
+~~~~
+
+The load unit registers the operand stream at the ports and writes each beat into
+the raw memories: A beat 4k + q to ``u_a_raw`` at address 4k + q, and B beat
+4k + q to ``u_b_raw`` at address 4k + q. Unused A beats at ``TILE_ROWS`` < 8 leave
+the addresses beyond ``A_BEATS_PER_K`` unwritten. As each beat arrives, it updates
+the running maxima E_A and E_B and the flags N_A and N_B of the bank that belongs
+to the tile: tile n uses bank n mod 2. It accepts beats only while the raw
+memories are free (the previous tile's split has read them) and while the tile's
+bank is free (the rounder has finished the tile that used it two tiles before).
+When the last beat is written it reports the tile loaded.
+
+Splitter
+~~~~~~~~
+
+The split of a tile starts when the tile is loaded and the previous tile's
+products have ended, so the slice memories are free. For each k, each lane reads
+the four raw words of that k (one a cycle), aligns and recodes its four operands a
+cycle against E_A or E_B of the tile's bank, and gathers the 16 operands' seven
+digits in a staging buffer. The staging buffer is double, so the seven slice words
+of one k are written (four cycles: slices 0 to 3 into ``u_*_slice[0]`` and 4 to 6
+into ``u_*_slice[1]``, two words a cycle) while the next k is read. The split takes
+64 x 4 cycles plus its pipeline, about 260 cycles.
+
+Feeders
+~~~~~~~
+
+The products of a tile start when its split has ended and the previous tile's
+last result has been read from the sum memories. They run 1,792 cycles with no
+gap: for w = 0 to 6, for s = 0 to w (t = w - s), for k = 0 to 63. In each cycle
+the A feeder reads slice s of A at k and the B feeder slice t of B at k.
+
+The A feeder sends bytes 0 to 7 of the A slice word (rows 0 to ``TILE_ROWS`` - 1)
+to tile (0, 0) and bytes ``TILE_ROWS`` to 2 x ``TILE_ROWS`` - 1 to tile (1, 0) one
+cycle later, each byte with its parity bit (the XOR of its bits, inverted when
+``parity_test`` is taken for the tile) and the control bits: ``valid``, ``first``
+(s = 0 and k = 0, the first product of a weight) and ``last`` (s = w and k = 63).
+
+The B feeder sends bytes 4c to 4c + 3 of the B slice word, with parity, to tile
+(0, c) c cycles later than column 0, through one register stage above each tile
+column. Tile (1, c) takes B from the south pins of tile (0, c). An operand pair
+therefore reaches tile (r, c) r + c cycles after it reaches tile (0, 0), and A and
+B of one product always meet.
+
+Tile
+~~~~
+
+The tile has 8 x 4 MAC cells. Every input is registered at the tile's edge: A, its
+parity and control on the west, B and its parity on the north, and drain, reset,
+ring and scan on their own sides. The registered A is broadcast across the four
+MAC columns and passed east; the registered B is broadcast down the eight MAC rows
+and passed south. A MAC cell registers the 16-bit product of its A and B bytes
+with the control bits, then adds it into its 32-bit accumulator, or loads it on
+``first``. On ``last`` it copies the final sum into its shadow register.
+
+The shadows of a tile form two drain lanes of 16 registers: lane 0 holds MAC
+columns 0 and 1, lane 1 columns 2 and 3. Within a lane, position p = 2i + j' holds
+MAC row i and column 2 x lane + j'. Position 0 drives ``drain_out``; position 15
+takes the lane's hop register, which takes ``drain_in``. Every position has a
+valid bit. The lanes shift one position west each cycle while any position or the
+hop register is valid; a shadow load sets all 16 positions valid. The hop register
+is empty when its tile loads, so each tile boundary leaves one empty slot. A lane
+of a tile row thus delivers, west of tile (r, 0), 64 valid results in the order
+tile 0 positions 0 to 15, tile 1, tile 2, tile 3, with empty slots between, in
+about 68 cycles.
+
+A tile takes its enable at the first product that follows a cycle with no valid
+product at its input. A disabled tile holds its MAC rows' clock gates closed and
+loads zeros into its shadows on ``last``. The hop registers (A, B, control, drain,
+reset, ring and scan) are never behind the enable.
+
+The tile checks the parity of every A and B byte at its input registers in each
+cycle in which the A control is valid, and sets its sticky ``a_parity`` and
+``b_parity`` bits.
+
+Recombiner
+~~~~~~~~~~
+
+The recombiner takes the four drain lanes west of tiles (0, 0) and (1, 0): lane
+(r, l) is ``drain_out`` bits [32l+31:32l] of tile (r, 0). It counts the valid
+results of each lane from the tile's first product: result n (0 to 63) of weight
+w in lane (r, l) is element row 8r + i and column 4c + 2l + j', with
+n = 16c + 2i + j'. The sum of that element is at address n of the lane's two sum
+memories ``u_sum[2(2r + l)]`` (bits 63:0) and ``u_sum[2(2r + l) + 1]`` (bits
+127:64). For w = 0 the recombiner writes R_0 x 2^48; for later weights it reads
+the sum, adds R_w x 2^(8(6 - w)) and writes it back. Each address is touched once a
+weight and weights are at least 128 cycles apart, so the read-modify-write has no
+hazard. When every lane has written its 64th result of weight 6, the tile is
+recombined.
+
+Rounder
+~~~~~~~
+
+The rounder starts when a tile is recombined. It sends the result beats in order,
+two elements a cycle: for beat b = 4 x row + q, with row = ``TILE_ROWS`` x r + i,
+it reads in its first cycle column 4q of lane (r, 0) and column 4q + 2 of lane
+(r, 1), and in its second cycle columns 4q + 1 and 4q + 3. It scales, rounds and
+packs each element against E_A, E_B, N_A and N_B of the tile's bank, and stalls on
+``res_tready`` without loss. A result tile takes 128 cycles with no back-pressure.
+When it has read the last element, the sum memories and the tile's bank are free.
+
+Control
+~~~~~~~
+
+The control unit keeps the tiles in order and starts each stage when its
+resources are free:
+
+============  ==================================================================
+stage         starts when
+============  ==================================================================
+load n        the raw memories are free (split n - 1 has ended) and bank n mod 2
+              is free (rounding of tile n - 2 has read its last element)
+split n       load n has ended and the products of tile n - 1 have ended
+products n    split n has ended and rounding of tile n - 1 has read its last
+              element
+rounding n    the recombination of tile n has ended
+============  ==================================================================
+
+Schedule and throughput
+-----------------------
+
+In the steady state with no back-pressure, the split of tile n + 1 starts when the
+products of tile n end, and overlaps the last drain and the rounding of tile n,
+which end about 205 cycles later. The products of tile n + 1 start when its split
+ends. The load of tile n + 2 (512 beats) overlaps the products of tile n + 1. The
+interval between tiles is about 260 + 1,792 + 20 = 2,070 cycles, against the
+2,450 required, and the first tile takes about 2,800 cycles from its first beat.
+
+Memories
+--------
+
+=============  ====================  =======================================================
+instance       macro                 word
+=============  ====================  =======================================================
+u_a_raw        fakeram7_256x256      address 4k + q: the A beat of k and q, as received
+u_b_raw        fakeram7_256x256      address 4k + q: the B beat of k and q, as received
+u_a_slice[0]   fakeram_256x128       address 64s + k, s = 0 to 3: byte i is D_s(A(i, k))
+u_a_slice[1]   fakeram_256x128       address 64(s - 4) + k, s = 4 to 6
+u_b_slice[0]   fakeram_256x128       address 64t + k, t = 0 to 3: byte j is D_t(B(k, j))
+u_b_slice[1]   fakeram_256x128       address 64(t - 4) + k, t = 4 to 6
+u_sum[0:7]     fakeregfile_64x64     lane (r, l) in u_sum[2(2r + l)] (low) and [2(2r + l) + 1]
+                                     (high), address n as in the recombiner
+=============  ====================  =======================================================
+
+Each macro stands behind its wrapper, ``gemm_sram_256x256``, ``gemm_sram_256x128``
+or ``gemm_regfile_64x64``. A wrapper registers the macro's read data, so read data
+is valid two cycles after the cycle in which the address is presented. Writes
+replace the word.
+
+Clocks and resets
+-----------------
+
+``clk`` (889 ps) clocks the datapath, the 14 macros and each tile's ``clk`` pin.
+``ring_clk`` (10 ns, asynchronous) clocks the ring, the top's node and each tile's
+node. Every register that the ring reads or writes is in the ``ring_clk`` domain.
+Only single-bit levels cross, through two-flop synchronizers (``gemm_sync``):
+``ENABLE`` and ``parity_test`` into ``clk``, sticky status and the clear
+acknowledge into ``ring_clk``, and the clear request into ``clk``.
+
+Every register has a synchronous reset or none. ``rst_n`` and ``ring_rst_n`` are
+synchronized at the top. Each synchronized reset is registered once a tile hop and
+travels with its data: the top drives ``rst_in`` and ``ring_rst_in`` of tiles
+(0, 0) and (1, 0) from registers, and each tile drives ``rst_out`` and
+``ring_rst_out`` to its east neighbour from its own reset register. A reset
+reaches tile column 3 about eight cycles after the pin.
+
+Clock gates (``gemm_clock_gate`` on the kit's ICG, test enable on ``scan_en``) sit
+on every MAC row, the shadow lanes, the feeders, the splitter, the recombiner, the
+rounder and the ring nodes. Each gate is also open while its domain's reset is
+asserted, so a synchronous reset reaches every register behind it.
+
+Modes
+~~~~~
+
+=====  ==================================  =========
+mode   clocks                              scan_en
+=====  ==================================  =========
+func   ``clk`` 889 ps, ``ring_clk`` 10 ns  0
+shift  both 10 ns                          1
+=====  ==================================  =========
+
+Tile pins
+---------
+
+======  =======================================================================
+edge    pins (``TILE_ROWS`` = 8)
+======  =======================================================================
+west    ``a_in_data[63:0]``, ``a_in_parity[7:0]``, ``a_in_ctrl[2:0]``,
+        ``drain_out_data[63:0]``, ``drain_out_valid[1:0]``, ``rst_in``,
+        ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_rst_in``,
+        ``ring_back_out_data[15:0]``, ``ring_back_out_valid``, ``scan_in[3:0]``,
+        ``ring_scan_in``, ``scan_en_in``
+east    ``a_out_data[63:0]``, ``a_out_parity[7:0]``, ``a_out_ctrl[2:0]``,
+        ``drain_in_data[63:0]``, ``drain_in_valid[1:0]``, ``rst_out``,
+        ``ring_out_data[15:0]``, ``ring_out_valid``, ``ring_rst_out``,
+        ``ring_back_in_data[15:0]``, ``ring_back_in_valid``, ``scan_out[3:0]``,
+        ``ring_scan_out``, ``scan_en_out``
+north   ``b_in_data[31:0]``, ``b_in_parity[3:0]``, ``clk``, ``ring_clk``
+south   ``b_out_data[31:0]``, ``b_out_parity[3:0]``
+======  =======================================================================
+
+``a_in_ctrl`` is {``last``, ``first``, ``valid``}. ``a_in_data`` byte i is MAC row
+i, ``b_in_data`` byte j is MAC column j. ``rst_in`` and ``ring_rst_in`` are active
+high. Every east pin lies on the same layer and track as its west partner, and
+every south pin as its north partner. ``scan_en_in`` passes to ``scan_en_out``
+through buffers only.
+
+At the top, tile (r, 3)'s ``ring_out`` returns into its own ``ring_back_in``,
+``drain_in`` of tile (r, 3) is tied to zero, and tile (0, 0)'s
+``ring_back_out`` feeds tile (1, 0)'s ``ring_in``.

@@ -1,0 +1,29 @@
+# gemm_tile: one MAC tile, hardened once and placed eight times in the top
+kind = "block"
+kit = "asap7"
+cells = 48000                  # twice the planned 24,000 per tile
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
