@@ -73,7 +73,9 @@ nearest with ties to even, with subnormal results and overflow to infinity. A ze
 sum gives +0. A non-zero sum whose magnitude rounds to zero gives a zero of the
 sum's sign. When N_A(i) or N_B(j) is set, the result is the default NaN
 0x7FF8000000000000 instead. A finite sum that rounds to infinity sets the status
-bit ``overflow``; an operand that is special sets ``invalid``.
+bit ``overflow``, except where the result is the default NaN. A special operand in
+a used lane sets ``invalid``, whether or not the tile that computes with it is
+enabled.
 
 The result is not in general the correctly rounded product of A and B: the bits
 that the alignment drops and the pairs with s + t > 6 are left out. It is exactly
