@@ -1,0 +1,37 @@
+module gemm_regfile_64x64 (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+  logic        read_pending;
+
+  fakeregfile_64x64 u_macro (
+    .wclk(clk),
+    .wen_in(we),
+    .waddr_in(waddr),
+    .wdata_in(wdata),
+    .wmask_in({64{1'b1}}),
+    .rclk(clk),
+    .ren_in(re),
+    .raddr_in(raddr),
+    .rdata_out(macro_rdata)
+  );
+
+  // read register beside the macro
+  always_ff @(posedge clk) begin
+    read_pending <= re;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
