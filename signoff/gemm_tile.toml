@@ -1,0 +1,41 @@
+include = "signoff/gemm_tile.limits.toml"
+design = "designs/gemm_tile.json"
+
+[files]
+synth = "build/synth/gemm_tile.v"
+def = "build/gemm_tile/6_final.def"
+gds = "build/gemm_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_tile_shift.sdc"]
+
+# seam budgets: half of the cycle after uncertainty and neighbour skew on each side
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.473]
+output_ns = [0.0, 0.473]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# edge-to-edge hops: each tile keeps 35 ps of hold margin inside itself
+[[timing.port]]
+name = "drain_*"
+input_ns = [-0.027, 0.473]
+output_ns = [-0.027, 0.473]
+optional = true
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [-0.027, 0.473]
+output_ns = [-0.027, 0.473]
+optional = true
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
