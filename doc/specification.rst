@@ -164,10 +164,10 @@ MAC row i and column 2 x lane + j'. Position 0 drives ``drain_out``; position 15
 takes the lane's hop register, which takes ``drain_in``. Every position has a
 valid bit. The lanes shift one position west each cycle while any position or the
 hop register is valid; a shadow load sets all 16 positions valid. The hop register
-is empty when its tile loads, so each tile boundary leaves one empty slot. A lane
-of a tile row thus delivers, west of tile (r, 0), 64 valid results in the order
-tile 0 positions 0 to 15, tile 1, tile 2, tile 3, with empty slots between, in
-about 68 cycles.
+is empty when its tile loads, and the tile east of it loads one cycle later, so
+each tile boundary leaves two empty slots. A lane of a tile row thus delivers, west
+of tile (r, 0), 64 valid results in the order tile 0 positions 0 to 15, tile 1,
+tile 2, tile 3, with empty slots between, in 70 cycles.
 
 A tile takes its enable at the first product that follows a cycle with no valid
 product at its input. A disabled tile holds its MAC rows' clock gates closed and
@@ -184,8 +184,8 @@ Recombiner
 The recombiner takes the four drain lanes west of tiles (0, 0) and (1, 0): lane
 (r, l) is ``drain_out`` bits [32l+31:32l] of tile (r, 0). It counts the valid
 results of each lane from the tile's first product: result n (0 to 63) of weight
-w in lane (r, l) is element row 8r + i and column 4c + 2l + j', with
-n = 16c + 2i + j'. The sum of that element is at address n of the lane's two sum
+w in lane (r, l) is element row ``TILE_ROWS`` x r + i and column 4c + 2l + j',
+with n = 2 x ``TILE_ROWS`` x c + 2i + j' (16c + 2i + j' at 8 rows). The sum of that element is at address n of the lane's two sum
 memories ``u_sum[2(2r + l)]`` (bits 63:0) and ``u_sum[2(2r + l) + 1]`` (bits
 127:64). For w = 0 the recombiner writes R_0 x 2^48; for later weights it reads
 the sum, adds R_w x 2^(8(6 - w)) and writes it back. Each address is touched once a
