@@ -61,7 +61,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=exponents",
+      "+test=special",
+      "+test=rounding",
+      "+test=backpressure",
+      "+test=protocol",
+      "+test=parity",
+      "+test=enables",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,3 +39,16 @@ optional = true
 name = "ring_*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# memories of the top's RTL, which the bench builds around the tile
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading of the plan added the cases S1 to S3.
+Each row gives the failing case, its severity, the fix taken into the
+specification or the reason for none, and the bench run or flow run that covers
+it. Bench runs are named as in the bench's README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - medium
+     - A ring read of a register in the ``clk`` domain cannot be answered in time,
+       because the ring has no back-pressure and the crossing takes about 20 ns.
+       The address and data of such an access would be a multi-bit crossing.
+     - Every register that the ring reads or writes is in ``ring_clk``. Only
+       single-bit levels cross.
+     - bench ``ring``; the crossings check of sign-off
+   * - R2
+     - high
+     - A toggle handshake between the domains repeats or drops an access after a
+       reset of one side, depending on the number of earlier accesses.
+     - No access crosses. The status clear is a four-phase handshake that idles
+       low, and a reset of either side returns it to idle.
+     - bench ``reset_core`` and ``reset_ring``
+   * - R3
+     - high
+     - The load of tile n + 1 overwrites the exponents and flags that the
+       rounder of tile n still needs, so every tile after the first is scaled
+       wrongly.
+     - Two banks of exponents and flags; tile n uses bank n mod 2.
+     - bench ``exponents``
+   * - R4
+     - medium
+     - A ``rst_n`` pulse of eight hop cycles can fall between two ``ring_clk``
+       edges, so nothing in the ring domain sees it.
+     - Minimum reset lengths of 48 ``clk`` cycles and 16 ``ring_clk`` cycles;
+       dropped flits are not counted.
+     - bench ``reset_min``
+   * - R5
+     - medium
+     - An enable write, or a ring reset, inside a tile's products reaches a
+       tile's ``clk`` logic mid-tile and drains a partial sum with no status.
+     - Configuration is taken at the first product of a tile; hop registers are
+       never behind an enable; the enables reset to on.
+     - bench ``ring`` (enable change mid-tile) and ``reset_ring``
+   * - R6
+     - low
+     - Registers behind a closed clock gate get no edge during a synchronous
+       reset and leave reset with old values.
+     - Each gate is open while its domain's reset is asserted.
+     - bench reset runs from a random start state; the four-state simulation
+   * - R7
+     - low
+     - At ``TILE_ROWS`` = 7 a k of A needs 3.5 beats, and a beat count from the
+       element count is wrong at 6 and misplaces TLAST at 7.
+     - A beats per k = ceil(``TILE_ROWS``/2), unused lanes ignored: 448, 512
+       and 512 beats a tile at 6, 7 and 8.
+     - ``make bench-rows`` at 6 and 7
+   * - R8
+     - medium
+     - Every fakeram input has a 50 ps hold check, and with the macros' clocks
+       balanced to their registers about 2,220 inputs need hold buffers.
+     - Macro clock pins are taken off the macro tree and clocked about 60 ps
+       ahead of their registers.
+     - the first full pass: hold at FF after the clock tree
+   * - R9
+     - low
+     - The B hop between tile rows is 108 um, not 60 um, and the drain and scan
+       hops between edge registers are short on hold.
+     - Seam budgets per direction; each tile gives its edge hops about 35 ps of
+       hold margin.
+     - the flat timing run of the assembled top
+   * - R10
+     - low
+     - Four consecutive columns lie in two drain lanes, so a rounder reading one
+       element a lane a cycle cannot fill a beat each cycle.
+     - Sum lanes follow the drain lanes; the rounder has two lanes and sends a
+       beat every second cycle.
+     - bench ``workload`` (``FIGURE tile_cycles``) and the beat order check of
+       every run
+   * - R11
+     - low
+     - The plan's units need 25,000 to 30,000 cells at the top, not 16,000.
+     - The plan carries about 26,000; adders and normalizer are cut to the sum's
+       range; the first synthesis corrects the figure.
+     - the first synthesis, in its run record
+   * - R12
+     - none
+     - Outputs timed from an ideal clock at the port could not meet their
+       budget with 550 ps of insertion.
+     - Not a fault: port budgets count from the mean clock arrival at the
+       registers.
+     - sign-off timing in ``func``: port budgets and the clocks check
+   * - S1
+     - high
+     - With ``res_tready`` held low after tile n's products, the load of tile
+       n + 2 writes the bank that the rounder of tile n still reads, and tile n
+       is scaled with the wrong exponents.
+     - The load of tile n waits until bank n mod 2 is free, that is until the
+       rounder has read the last element of tile n - 2. No cost without
+       back-pressure.
+     - bench ``backpressure`` (long stall after the products of a tile)
+   * - S2
+     - medium
+     - The results of a disabled tile were not defined, and a recombiner that
+       counts valid slots would misplace the results of the tiles east of it.
+     - A disabled tile drains all its slots as valid zeros, so its results are
+       +0, or the default NaN for a special row or column.
+     - bench ``enables``
+   * - S3
+     - medium
+     - The control bits mark the first product of each weight, not of a result
+       tile, so a tile that samples its enable on ``first`` can switch on in the
+       middle of a tile.
+     - The enable is taken at the first product that follows a cycle with no
+       valid product; the products of a tile are contiguous, so that is the
+       tile's first product. No pin is added.
+     - bench ``ring`` (enable change mid-tile)

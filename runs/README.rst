@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slacks are in ps at the
+slow corner (setup) and the fast corner (hold), with 5% OCV; "ideal" marks slacks
+taken before the clock tree. Area is the placed cell area without macros or tiles.
+The record of each run that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - synth-1
+     - both
+     - synthesis
+     - (estimate) met
+     - 0
+     -
+     -
+     -
+     - 14,880 / 46,044
+     - 2,161 / n.a.
+     - `first synthesis <first_synthesis.rst>`_
+   * - tile-place-1
+     - gemm_tile
+     - placement
+     - +30.8
+     - 0
+     - -37.6 (ideal, not repaired)
+     -
+     -
+     - 14,880 + scan
+     - 2,451
+     - `tile placement <tile_placement.rst>`_
+   * - top-place-1
+     - gemm
+     - placement
+     - +62.8
+     - 0
+     - +8.7 (ideal)
+     - 1 edge, 1 track (trial route)
+     -
+     - 59,604
+     - 9,320
+     - `top placement <top_placement.rst>`_
