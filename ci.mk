@@ -1,0 +1,43 @@
+# continuous integration: every step runs, the summary line counts them
+CI_DIR := build/ci
+CI_STEPS := model tile-function top-function tile-flow tile-early top-early floorplan-checks
+
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/passed $(CI_DIR)/failed
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-step-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "$$step" >> $(CI_DIR)/passed; verdict=pass; \
+	  else \
+	    echo "$$step" >> $(CI_DIR)/failed; verdict=FAIL; \
+	  fi; \
+	  echo "ci: $$step $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  tail -n 3 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	done
+	@passed=$$(cat $(CI_DIR)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_DIR)/failed 2>/dev/null | wc -l); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-step-model:
+	python3 model/test_gemm_model.py
+
+ci-step-tile-function:
+	signoff run signoff/gemm_tile.toml -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_tile_function
+
+ci-step-top-function:
+	signoff run signoff/gemm.toml -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_top_function
+
+ci-step-tile-flow:
+	$(MAKE) ci-flow
+
+ci-step-tile-early:
+	signoff run signoff/gemm_tile.toml -j 8 --early build/gemm_tile/3_place.def --out $(CI_DIR)/signoff_tile_early
+
+ci-step-top-early:
+	$(MAKE) synth
+	signoff run signoff/gemm.toml -j 8 --early build/synth/gemm.v --out $(CI_DIR)/signoff_top_early
+
+ci-step-floorplan-checks:
+	$(MAKE) floorplan-checks
