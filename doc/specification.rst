@@ -230,6 +230,8 @@ which end about 205 cycles later. The products of tile n + 1 start when its spli
 ends. The load of tile n + 2 (512 beats) overlaps the products of tile n + 1. The
 interval between tiles is about 260 + 1,792 + 20 = 2,070 cycles, against the
 2,450 required, and the first tile takes about 2,800 cycles from its first beat.
+The RTL takes 269 cycles for a split, and the bench's sustained workload measures
+an interval of 2,066 cycles and 2,802 cycles for the first tile.
 
 Memories
 --------
@@ -313,3 +315,66 @@ through buffers only.
 At the top, tile (r, 3)'s ``ring_out`` returns into its own ``ring_back_in``,
 ``drain_in`` of tile (r, 3) is tied to zero, and tile (0, 0)'s
 ``ring_back_out`` feeds tile (1, 0)'s ``ring_in``.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input goes to a register at the tile's edge and every output comes
+from one, so a seam path runs from a port register of one tile to a port register
+of its neighbour within one ``clk`` cycle. Of the 889 ps, 27 ps of setup
+uncertainty and 30 ps of skew between adjacent tile clocks are set aside, and the
+remaining 832 ps are split equally: each tile has 416 ps between a pin and its
+port register. The tile's constraints therefore give every ``clk`` input and
+output a delay of 889 - 416 = 473 ps, counted from the mean clock arrival at the
+tile's registers. The longest seam paths, about 150 ps east to west (55 um) and
+270 ps north to south (108 um) at SS, lie almost wholly in the tile that passes A
+or B across itself, and fit in its 416 ps. In ``shift`` the same rule gives
+(10,000 + 57) / 2 = 5,029 ps.
+
+Hold is at risk at FF on the drain and scan hops, whose registers stand at the
+tile edges. Their ports have a minimum delay of -27 ps, which with the 8 ps of
+hold uncertainty asks each tile for 35 ps beyond the register's hold time between
+pin and register, so that two tiles cover the 30 ps of skew between adjacent
+clocks. The other ``clk`` ports have a minimum delay of 0, since their seam paths
+cross a whole tile. The ``ring_clk`` ports take the engine's ring budget of 4 ns
+each way. Every input is driven by BUFx2_ASAP7_75t_R, and every output carries
+5 fF.
+
+Size
+----
+
+``TILE_ROWS`` is 8. The first synthesis (run record "First synthesis") gives
+14,880 cells a tile and 46,044 cells of the top's own logic, about 165,000 in all
+after synthesis. A tile of 8 rows is below the planned 24,000 cells and 8 is the
+largest value allowed, so 8 comes nearest. The top is larger than planned because
+each splitter lane stages 16 operands of 56 bits twice and recodes four operands a
+cycle (about 9,300 cells a lane); the rounder's two seven-stage lanes take about
+10,800.
+
+Floorplan
+---------
+
+The tile is floorplanned at 60% utilization, which gives a core of 42.8 x 84.2 um
+and a die of 43.848 x 85.320 um. Its height over its width follows its eight MAC
+rows over four columns. East pins stand on their west partners' M4 tracks and
+south pins on their north partners' M5 tracks; ``clk`` and ``ring_clk`` enter at
+the middle of the north edge. The tile routes on M1 to M6, with rails on M1 and
+M2, straps on M5 and M6 and its supply pins on M6.
+
+The top's die is 348.2 x 244.6 um. The tiles stand in R0 at the southeast corner,
+5.4 um apart in a row, 8.2 um between the rows, and 5.4 um and 5.2 um from the
+east and south edges, so each channel holds only the straight nets between paired
+pins. The west leg holds, north to south, the load unit and the raw memories
+(facing each other across a 15 um channel), the splitters with the B slice
+memories, the A slice memories facing each other across a 25 um channel that
+opens onto the west edges of tiles (0, 0) and (1, 0), and the recombiner with the
+eight sum memories along the south edge, each lane's two halves facing each other.
+The B feeder stages are held in a region above their tile column. Its height is set
+by the west leg's memories; the strip above the array is therefore about 61 um
+tall, more than the plan's 30 um. Operand pins are on the north edge; result, ring
+and scan input pins on the west edge; scan outputs on the east edge, on the tracks
+of the tile pins that drive them. Eleven routing blockages in bands keep 33.4% of
+the M7 tracks free for the chip's buses. Supply straps run on M8 and M9 between the
+bands, with the supply pins on M9; each tile's M6 supply pins are reached by
+stacked vias.
+
