@@ -1,6 +1,6 @@
 # continuous integration: every step runs, the summary line counts them
 CI_DIR := build/ci
-CI_STEPS := model tile-function top-function tile-flow tile-early top-early floorplan-checks
+CI_STEPS := model tile-function top-function tile-flow tile-early floorplan-checks top-early
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -24,10 +24,10 @@ ci-step-model:
 	python3 model/test_gemm_model.py
 
 ci-step-tile-function:
-	signoff run signoff/gemm_tile.toml -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_tile_function
+	signoff run signoff/gemm_tile.toml -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff_tile_function
 
 ci-step-top-function:
-	signoff run signoff/gemm.toml -j 8 --only lock,design,bench --out $(CI_DIR)/signoff_top_function
+	signoff run signoff/gemm.toml -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff_top_function
 
 ci-step-tile-flow:
 	$(MAKE) ci-flow
@@ -36,8 +36,8 @@ ci-step-tile-early:
 	signoff run signoff/gemm_tile.toml -j 8 --early build/gemm_tile/3_place.def --out $(CI_DIR)/signoff_tile_early
 
 ci-step-top-early:
-	$(MAKE) synth
-	signoff run signoff/gemm.toml -j 8 --early build/synth/gemm.v --out $(CI_DIR)/signoff_top_early
+	$(MAKE) top-place
+	signoff run signoff/gemm.toml -j 8 --early build/gemm/3_place.def --out $(CI_DIR)/signoff_top_early
 
 ci-step-floorplan-checks:
 	$(MAKE) floorplan-checks
