@@ -40,7 +40,8 @@ ring_scan_out           out    3      ring_clk    scan chain outputs of the ``ri
 Every output is driven by a register. Both streams follow the AXI4-Stream rules: a
 beat transfers in a cycle in which valid and ready are both high, and a valid beat
 and its data are held until it transfers. ``op_tready`` and ``res_tvalid`` are low
-while ``rst_n`` is asserted and for the cycles that the synchronizer adds.
+while ``rst_n`` is asserted and for the cycles that the synchronizer adds;
+``op_tready`` rises within eight ``clk`` cycles after ``rst_n`` rises.
 
 Operand stream
 --------------
@@ -110,7 +111,8 @@ it performs the access and sends the packet on as a response, with the node fiel
 and passes the packet on. Responses pass every node unchanged. A request to node 9
 or above leaves the ring as a request with its node field reduced by 9.
 
-For a read, the data flit of the response holds the register's value. For a write,
+For a read, the data flit of the request is ignored and the data flit of the
+response holds the register's value. For a write,
 the register is written with the data flit, and the response's data flit holds
 the register's value after the write. Reserved bits read as 0 and ignore writes.
 An address that a node does not map reads as 0 and ignores writes; the response is
@@ -154,15 +156,20 @@ Status bits
 bit            set when
 =============  ======================================================================
 protocol       ``op_tlast`` is misplaced (see Operand stream)
-invalid        an operand of a tile is an infinity or a NaN (ignored lanes excluded)
-overflow       a finite result is rounded to infinity
-a_parity       a byte of A at a tile's input fails its parity check
+invalid        an operand beat is accepted that holds an infinity or a NaN in a used
+               lane, whether or not the tile that computes with it is enabled
+overflow       a finite sum is rounded to infinity (not where the result is the
+               default NaN)
+a_parity       a byte of A at a tile's input fails its parity check, in an enabled or
+               a disabled tile
 b_parity       a byte of B at a tile's input fails its parity check
 =============  ======================================================================
 
+A result that underflows to a subnormal or to zero sets no status bit.
+
 Status bits are set in the ``clk`` domain, stay set until cleared, and are read
-through two-flop synchronizers, so a read shows an event about three ``ring_clk``
-cycles after it. A clear is a four-phase request and acknowledge. Writing 1 to
+through two-flop synchronizers, so a read shows an event within ten ``ring_clk``
+cycles of it (about three). A clear is a four-phase request and acknowledge. Writing 1 to
 ``CLEAR.request`` raises the request; the ``clk`` side clears the node's status
 bits once, in the cycle in which it sees the request rise, and raises the
 acknowledge; the request then falls, and then the acknowledge. A write of 1 while
@@ -210,9 +217,12 @@ reset. After ``ring_rst_n`` alone, the packets in flight are lost, the enables
 return to 1 and CONFIG to 0, and the ``clk`` side takes them at the next result
 tile; the tile in progress completes with the settings it started with. While a
 reset is asserted, ``op_tready`` is low and ring flits are dropped. The first
-access after a reset ends may be made in the first cycle in which ``op_tready`` is
-high, or, for the ring, in the first ``ring_clk`` cycle after ``ring_rst_n``
-rises.
+operand beat after a reset may be sent in the first cycle in which ``op_tready``
+is high. The first ring packet after a ring reset may start in the ``ring_clk``
+cycle that follows the one in which ``ring_rst_n`` rises, so that its header is
+sampled at the second rising edge of ``ring_clk`` after the rise; a flit sampled
+at the first edge may be dropped. STATUS reads its reset value from five
+``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 The minimum length of ``rst_n`` covers the synchronizer, the eight hops of the
 reset through the tiles, and the three ``ring_clk`` cycles in which the status
