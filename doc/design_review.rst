@@ -58,7 +58,8 @@ it. Bench runs are named as in the bench's README.
      - Registers behind a closed clock gate get no edge during a synchronous
        reset and leave reset with old values.
      - Each gate is open while its domain's reset is asserted.
-     - bench reset runs from a random start state; the four-state simulation
+     - bench ``reset_core`` and ``reset_min`` from random start states; the
+       four-state simulation, not yet run
    * - R7
      - low
      - At ``TILE_ROWS`` = 7 a k of A needs 3.5 beats, and a beat count from the
@@ -72,14 +73,14 @@ it. Bench runs are named as in the bench's README.
        balanced to their registers about 2,220 inputs need hold buffers.
      - Macro clock pins are taken off the macro tree and clocked about 60 ps
        ahead of their registers.
-     - the first full pass: hold at FF after the clock tree
+     - the first full pass: hold at FF after the clock tree (not yet run)
    * - R9
      - low
      - The B hop between tile rows is 108 um, not 60 um, and the drain and scan
        hops between edge registers are short on hold.
      - Seam budgets per direction; each tile gives its edge hops about 35 ps of
        hold margin.
-     - the flat timing run of the assembled top
+     - the flat timing run of the assembled top (not yet run)
    * - R10
      - low
      - Four consecutive columns lie in two drain lanes, so a rounder reading one
@@ -93,14 +94,15 @@ it. Bench runs are named as in the bench's README.
      - The plan's units need 25,000 to 30,000 cells at the top, not 16,000.
      - The plan carries about 26,000; adders and normalizer are cut to the sum's
        range; the first synthesis corrects the figure.
-     - the first synthesis, in its run record
+     - run record "First synthesis": 46,044 cells at the top
    * - R12
      - none
      - Outputs timed from an ideal clock at the port could not meet their
        budget with 550 ps of insertion.
      - Not a fault: port budgets count from the mean clock arrival at the
        registers.
-     - sign-off timing in ``func``: port budgets and the clocks check
+     - sign-off timing in ``func``: port budgets and the clocks check (early
+       sign-off of the placed top passes; the whole run is not yet made)
    * - S1
      - high
      - With ``res_tready`` held low after tile n's products, the load of tile
@@ -109,14 +111,15 @@ it. Bench runs are named as in the bench's README.
      - The load of tile n waits until bank n mod 2 is free, that is until the
        rounder has read the last element of tile n - 2. No cost without
        back-pressure.
-     - bench ``backpressure`` (long stall after the products of a tile)
+     - bench ``backpressure``: a 6,000-cycle stall at the first result beat of
+       a tile while the next two tiles are offered
    * - S2
      - medium
      - The results of a disabled tile were not defined, and a recombiner that
        counts valid slots would misplace the results of the tiles east of it.
      - A disabled tile drains all its slots as valid zeros, so its results are
        +0, or the default NaN for a special row or column.
-     - bench ``enables``
+     - bench ``enables`` (masks FD and 7E)
    * - S3
      - medium
      - The control bits mark the first product of each weight, not of a result
@@ -125,4 +128,5 @@ it. Bench runs are named as in the bench's README.
      - The enable is taken at the first product that follows a cycle with no
        valid product; the products of a tile are contiguous, so that is the
        tile's first product. No pin is added.
-     - bench ``ring`` (enable change mid-tile)
+     - bench ``enables`` and ``ring`` (enable writes inside a tile's
+       products)
