@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+These notes are for the chip's integration of the engine. The engine is delivered
+as a hard macro with its GDS, LEF, Liberty, netlist with its constraints, and the
+tile abstract with its pin order. Of these, only the placed views exist so far;
+the routed views follow the first full pass, and the figures below that depend on
+them are marked as planned.
+
+Outline and pins
+----------------
+
+The macro is a rectangle of 348.2 x 244.6 um. Operand stream pins lie on the north
+edge; result stream, ring, reset, ``scan_en`` and scan input pins on the west
+edge; scan output pins on the east edge. Signal pins are on M4 (east and west
+edges) and M5 (north edge).
+
+Routing and supply
+------------------
+
+The engine routes signals on M1 to M7. One third of the M7 tracks over the block
+is kept free for the chip's buses, in eleven bands of routing blockage that run
+east to west; a chip bus may use those tracks. M8 and M9 carry the engine's supply
+straps, and its supply pins (VDD, VSS) are on M9. The chip's grid must reach those
+pins; the engine's own static drop is held to 2.0% of the supply, and a tile's to
+1.0%, so that 3% is left to the engine as a whole.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.125 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. Both
+enter at the pins named in the interface and have their trees inside the macro.
+Port budgets count from the mean clock arrival at the engine's registers: an
+operand input may arrive 445 ps after that edge, a result output is valid 355 ps
+before the next, and ring ports have 4 ns each way. The planned insertion delay at
+the tile flops is at most 595 ps.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and synchronized inside. They must be
+held for at least 48 ``clk`` cycles and 16 ``ring_clk`` cycles, and each domain may
+be reset alone, as the interface describes.
+
+Modes
+-----
+
+Two modes are constrained: ``func`` (``scan_en`` = 0, both clocks at speed) and
+``shift`` (``scan_en`` = 1, both clocks at 10 ns). The constraints of each mode and
+level are in ``constraints/``. In ``shift`` the twelve ``clk`` chains and three
+``ring_clk`` chains are reached through ``scan_in``, ``scan_out``,
+``ring_scan_in`` and ``ring_scan_out``; chains 0 to 3 run through tile row 0, 4 to
+7 through tile row 1 and 8 to 11 through the top. The chains are stitched after
+synthesis, so their lengths and polarities are given with the netlist.
+
+Tile abstract
+-------------
+
+``gemm_tile`` is 43.848 x 85.320 um. Its pins lie on the edges that the
+specification lists, with every east pin on the track and layer of its west
+partner (M4) and every south pin on those of its north partner (M5), so abutting
+nets cross each channel straight. Its supply pins are on M6.
