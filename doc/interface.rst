@@ -256,6 +256,8 @@ In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. The chain
 of each clock domain run separately: ``scan_in[3:0]`` through tile row 0,
 ``scan_in[7:4]`` through tile row 1 and ``scan_in[11:8]`` through the top's own
 registers, and ``ring_scan_in[0]``, ``[1]`` and ``[2]`` the same way. Each chain
-runs west to east through its tile row. Outputs are inverted wherever a chain
+runs west to east through its tile row. After the ``shift`` mode the state of
+every register is undefined: both resets must be applied, at their minimum
+lengths, before the engine is used again. Outputs are inverted wherever a chain
 passes a register with only an inverted output, so the chain's polarity is given
 with its length in the integration notes.

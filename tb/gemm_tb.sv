@@ -15,6 +15,7 @@ module gemm_tb;
   localparam int PROGRESS_LIMIT = 8000;
   localparam int TILE_CYCLES_LIMIT = 2450;
   localparam int CONFIG_DELAY = 600;
+  localparam int SHIFT_CYCLES = 200;
 
   localparam logic [255:0] SENTINEL = {4{64'hFFF7_A5A5_5A5A_0F0F}};
   localparam logic [31:0] META_SENTINEL = 32'hFFFF_FFFF;
@@ -267,20 +268,31 @@ module gemm_tb;
   int ring_reset_age = 0;
   bit ring_judged = 1'b0;
 
+  // a shift leaves a netlist's registers random, so outputs are judged again only after the next reset
+  int shift_count = 0;
+  int core_shift_seen = 0;
+  int ring_shift_seen = 0;
+  wire core_checked = core_judged && core_shift_seen == shift_count;
+  wire ring_checked = ring_judged && ring_shift_seen == shift_count;
+
   longint core_release_cycle = -1;
 
   always @(posedge clk) begin
     core_reset_age <= rst_n ? 0 : core_reset_age + 1;
     if (rst_n && core_reset_age > 0)
       core_release_cycle <= cycle + 1;
-    if (!rst_n && core_reset_age >= RESET_SETTLE - 1)
+    if (!rst_n && core_reset_age >= RESET_SETTLE - 1) begin
       core_judged <= 1'b1;
+      core_shift_seen <= shift_count;
+    end
   end
 
   always @(posedge ring_clk) begin
     ring_reset_age <= ring_rst_n ? 0 : ring_reset_age + 1;
-    if (!ring_rst_n && ring_reset_age >= RESET_SETTLE - 1)
+    if (!ring_rst_n && ring_reset_age >= RESET_SETTLE - 1) begin
       ring_judged <= 1'b1;
+      ring_shift_seen <= shift_count;
+    end
   end
 
   // operand stream driver
@@ -334,7 +346,7 @@ module gemm_tb;
       op_last_progress = cycle;
     end
 
-    if (core_judged && $isunknown(op_tready))
+    if (core_checked && $isunknown(op_tready))
       fail("op_tready is unknown");
     if (core_reset_age >= RESET_SETTLE && op_tready !== 1'b0)
       fail("op_tready is not low while rst_n is asserted");
@@ -473,7 +485,7 @@ module gemm_tb;
       ready = 1'b0;
     res_tready = ready;
 
-    if (core_judged && rst_n) begin
+    if (core_checked && rst_n) begin
       if ($isunknown(res_tvalid))
         fail("res_tvalid is unknown");
       if (res_tvalid && $isunknown({res_tlast, res_tdata}))
@@ -601,7 +613,7 @@ module gemm_tb;
       if (ring_reset_age >= RESET_SETTLE && ring_out_valid !== 1'b0)
         fail("ring_out_valid is not low while ring_rst_n is asserted");
     end
-    else if (ring_judged) begin
+    else if (ring_checked) begin
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
       if (ring_out_valid) begin
@@ -869,6 +881,26 @@ module gemm_tb;
     @(posedge ring_rst_n);
     @(posedge ring_clk);
     id = ring_post(kind, node, address, 16'(random_word()));
+  endtask
+
+  // shift mode with the engine idle, random data on every scan input
+  task automatic scan_shift(int cycles);
+    @(negedge clk);
+    shift_count++;
+    scan_en = 1'b1;
+    fork
+      repeat (cycles) begin
+        scan_in = 12'(random_word());
+        @(negedge clk);
+      end
+      repeat (cycles / 11) begin
+        ring_scan_in = 3'(random_word());
+        @(negedge ring_clk);
+      end
+    join
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_scan_in = '0;
   endtask
 
   // op_tready rises within a few cycles of the end of rst_n
@@ -1606,6 +1638,23 @@ module gemm_tb;
     expect_ready_after_reset("last reset");
     wait_job(job);
     $display("%s checked after the sweeps", job_label(job));
+
+    // shift mode, then both resets at minimum length with a full tile offered
+    scan_shift(SHIFT_CYCLES);
+    job = new_job(shorts);
+    fork
+      core_reset(CORE_RESET_MIN);
+      ring_reset(RING_RESET_MIN);
+      begin
+        repeat (RESET_SETTLE + 2) @(negedge clk);
+        push_job(job);
+      end
+      ring_post_after_reset(RING_READ, 0, TOP_ID, id);
+    join
+    ring_wait(id);
+    expect_ready_after_reset("after shift mode");
+    wait_job(job);
+    $display("%s checked after shift mode and both resets", job_label(job));
     check_all_status("end");
   endtask
 
