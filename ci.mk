@@ -24,10 +24,10 @@ ci-step-model:
 	python3 model/test_gemm_model.py
 
 ci-step-tile-function:
-	signoff run signoff/gemm_tile.toml -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff_tile_function
+	signoff run signoff/gemm_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_tile_function
 
 ci-step-top-function:
-	signoff run signoff/gemm.toml -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff_top_function
+	signoff run signoff/gemm.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_function
 
 ci-step-tile-flow:
 	$(MAKE) ci-flow
