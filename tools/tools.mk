@@ -37,3 +37,13 @@ sed -e 's|@TOP@|$(1)|g' -e 's|@SCAN_ENABLE@|$(5)|' -e 's|@THREADS@|$(THREADS)|' 
 cd $$(realpath $(4)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -3 eqcheck.log; exit 1; }
 grep -m 1 'Verdict: EQUIVALENT' $(4)/eqcheck.log
 endef
+
+# the tree builder spends skew on timing unless its own -max_skew bounds it
+TREE_OPTIONS := -max_skew 25
+
+# $(call stream_layout,DATABASE,GDS,LOG)
+# the layout tool merges the cells' GDS into the routed design itself
+define stream_layout
+mkdir -p $(dir $(3)) && DATABASE=$(1) GDS=$(2) laypnr -no_init -no_splash -threads $(THREADS) -exit tools/stream.tcl > $(3) 2>&1 \
+  || { grep -m 10 -i '^error\|\[ERROR' $(3); echo "see $(3)"; exit 1; }
+endef
