@@ -51,14 +51,16 @@ proc stitch {flops scan_in scan_out} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the RTL ties the scan output low, so a buffer from the last flop takes the place of the tie cell
+  # the RTL ties the scan output low, so a buffer from the last flop takes the place of the tie cell;
+  # its name holds no brackets, which parasitics readers take for a bus index and then miss the cell
   set port_net [[$block findBTerm $scan_out] getNet]
   foreach pin [$port_net getITerms] {
     if {[$pin isOutputSignal]} {
       odb::dbInst_destroy [$pin getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${scan_out}_buffer"]
+  set name "[string map {\[ _ \] {}} $scan_out]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   set last [[lindex $flops end] getBBox]
