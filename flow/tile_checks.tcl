@@ -157,11 +157,31 @@ proc chain_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$pin getMTerm] getName] eq "SI"} {
       lappend found $pin
-    } elseif {[string match BUF* $master] && [[$pin getMTerm] getName] eq "A"} {
+    } elseif {[repeater $master] && [[$pin getMTerm] getName] eq "A"} {
       set found [concat $found [chain_loads [[$inst findITerm Y] getNet]]]
     }
   }
   return $found
+}
+
+# repair may put buffers, inverter pairs or hold cells on a chain
+proc repeater {master} {
+  regexp {^(BUF|INV|HB)} $master
+}
+
+proc reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[repeater [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "A"} {
+      if {[reaches [[$inst findITerm Y] getNet] $target]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 set scan_flops {}
@@ -198,13 +218,7 @@ foreach index {0 1 2 3 ring} {
     incr length
     set net [[$inst findITerm QN] getNet]
   }
-  set reaches 0
-  foreach pin [$net getITerms] {
-    if {[string match BUF* [[[$pin getInst] getMaster] getName]] && [[[$pin getInst] findITerm Y] getNet] eq [[$block findBTerm $output] getNet]} {
-      set reaches 1
-    }
-  }
-  if {!$reaches} {
+  if {![reaches $net [[$block findBTerm $output] getNet]]} {
     fault "the chain from $input ends after $length flops, short of $output"
   }
   if {[dict size $domains] != 1} {

@@ -52,3 +52,15 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+
+# scan is added by the flow
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and their chains stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.clear_request", "u_ring.enable_bit", "u_ring.u_status.acknowledge", "u_ring.u_status.sticky"]
+reason = "single-bit levels into the two-flop synchronizers of gemm_sync: the enable and the clear request into clk, the sticky status and the clear acknowledge into ring_clk"
