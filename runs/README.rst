@@ -53,3 +53,26 @@ The record of each run that decided something is linked in the last column.
      - 59,604
      - 9,320
      - `top placement <top_placement.rst>`_
+   * - tile-route-1
+     - gemm_tile
+     - detailed route
+     - +28.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - not counted
+     - 2,537
+     - `tile clock tree and routing <tile_route.rst>`_
+   * - tile-final-1
+     - gemm_tile
+     - GDS, ECO
+     - +44.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 16,794
+     - 2,556
+     - `tile clock tree and routing <tile_route.rst>`_
+
