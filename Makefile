@@ -13,6 +13,7 @@ include flow/tile.mk
 -include flow/top.mk
 -include tb/bench.mk
 -include ci.mk
+-include flow/checks.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
 

@@ -1,0 +1,97 @@
+ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_SEED ?= 1
+CHECKS := four_state slvt_share pin_offset flat_timing scan_shift
+SIGNOFF_LEVELS := gemm_tile gemm
+CLEAN_DIRS += $(CHECKS_DIR)
+
+include tools/checks.mk
+
+# views
+# each level is judged on its finished layout, or on its placed one until it is routed
+furthest = $(firstword $(wildcard $(1)/6_final.$(2)) $(1)/3_place.$(2))
+TILE_LAYOUT = $(call furthest,build/gemm_tile,def)
+TOP_LAYOUT = $(call furthest,build/gemm,def)
+TILE_GATES = $(call furthest,build/gemm_tile,v)
+TOP_GATES = $(call furthest,build/gemm,v)
+
+# flat timing reads the finished views of both levels, and fails while one is missing
+FLAT_TOP_NETLIST ?= build/gemm/6_final.v
+FLAT_TOP_SPEF ?= build/gemm/6_final.spef
+FLAT_TILE_NETLIST ?= build/gemm_tile/6_final.v
+FLAT_TILE_SPEF ?= build/gemm_tile/6_final.spef
+
+# furthest build targets of each level
+TILE_GOAL := $(if $(shell grep -s '^tile-final:' flow/tile.mk),tile-final,tile-place)
+TOP_GOAL := $(if $(shell grep -s '^top-final:' flow/top.mk),top-final,top-place)
+
+.PHONY: checks signoff $(addprefix check-,$(CHECKS))
+
+check-four_state:
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@printf '%s\n' $(RTL) $(sort $(wildcard tb/cells/*.v tb/macros/*.v)) tests/four_state/four_state_tb.sv \
+	  > $(CHECKS_DIR)/four_state/files.f
+	@$(call simulate_rtl,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECK_SEED),$(CHECKS_DIR)/four_state/run.log,\
+	  +operands=tests/cases/short.op.hex); status=$$?; \
+	  grep '^four_state:' $(CHECKS_DIR)/four_state/run.log || echo "four_state: FAIL, no verdict (see $(CHECKS_DIR)/four_state/run.log)"; \
+	  test $$status -eq 0 && grep -q '^four_state: PASS' $(CHECKS_DIR)/four_state/run.log
+
+check-slvt_share:
+	@python3 flow/checks/slvt_share.py gemm_tile=$(TILE_LAYOUT) gemm=$(TOP_LAYOUT)
+
+check-pin_offset:
+	@python3 flow/checks/pin_offset.py build/gemm_tile/gemm_tile.lef $(TOP_LAYOUT)
+
+check-flat_timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/checks/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing/run.log 2>&1; status=$$?; \
+	  grep '^flat_timing:' $(CHECKS_DIR)/flat_timing/run.log || echo "flat_timing: FAIL, no verdict (see $(CHECKS_DIR)/flat_timing/run.log)"; \
+	  test $$status -eq 0 && grep -q '^flat_timing: PASS' $(CHECKS_DIR)/flat_timing/run.log
+
+# the top's chains run through the tiles, so its bench takes the tile's netlist and the memory models too
+check-scan_shift:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  folder=$(CHECKS_DIR)/scan/$$level; \
+	  if [ $$level = gemm ]; then \
+	    arguments="--netlist $(TOP_GATES) --netlist $(TILE_GATES) --chains build/gemm/scan_chains.txt --scan-enable scan_en \
+	      $(addprefix --model ,$(sort $(wildcard tb/macros/*.v)))"; \
+	  else \
+	    arguments="--netlist $(TILE_GATES) --chains build/gemm_tile/scan_chains.txt --scan-enable scan_en_in"; \
+	  fi; \
+	  if python3 flow/checks/scan_shift.py --top $$level $$arguments --out $$folder; then \
+	    $(call simulate_cells,$$folder/files.f,scan_tb,$(CHECK_SEED),$$folder/run.log); status=$$?; \
+	    grep '^scan_shift:' $$folder/run.log || echo "scan_shift: FAIL $$level, no verdict (see $$folder/run.log)"; \
+	    test $$status -eq 0 && grep -q '^scan_shift: PASS' $$folder/run.log || failed=1; \
+	  else \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# every check runs, and the summary line counts them
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; passed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-$$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# both levels to GDS, then sign-off of each level and the checks
+# A failed build stops the run, and every sign-off and check runs even when an earlier one fails. Make
+# runs each line that holds a recursive make even under -n, so the sign-off command stands on a line of
+# its own and the failures are gathered in a file.
+signoff:
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TILE_GOAL)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TOP_GOAL)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/signoff.failed
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(CHECK_THREADS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
+	done
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory checks || echo checks >> $(CHECKS_DIR)/signoff.failed
+	@if [ -s $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: failed in $$(cat $(CHECKS_DIR)/signoff.failed | xargs)"; exit 1; fi

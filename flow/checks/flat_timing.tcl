@@ -1,0 +1,170 @@
+set skew_limit 100
+set insertion_limit 595
+
+# views of both levels
+set views {}
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
+  set path [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {![file readable $path]} {
+    puts "flat_timing: FAIL, $name ($path) cannot be read"
+    exit 1
+  }
+  dict set views $name $path
+}
+
+# libraries by corner
+# The top may use SLVT where the tile does not, so every flavour is read. The memories have a typical
+# view only, which serves both corners.
+source flow/common.tcl
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group date} $lib_groups {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_$date.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${suffix}_nldm_220123.lib
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# both levels linked flat, each tile with its own parasitics
+read_verilog [dict get $views TILE_NETLIST]
+read_verilog [dict get $views TOP_NETLIST]
+link_design gemm
+read_spef [dict get $views TOP_SPEF]
+set tiles {}
+foreach cell [get_cells u_tile_*] {
+  if {[regexp {^u_tile_(\d)_(\d)$} [get_full_name $cell] -> row column]} {
+    dict set tiles $row,$column [get_full_name $cell]
+    read_spef -path [get_full_name $cell] [dict get $views TILE_SPEF]
+  }
+}
+if {[dict size $tiles] != 8} {
+  puts "flat_timing: FAIL, [dict size $tiles] tile instances instead of 8"
+  exit 1
+}
+read_sdc constraints/gemm_func.sdc
+set_propagated_clock [all_clocks]
+
+# seams
+# each seam is judged on the paths that cross it in either direction, setup at SS and hold at FF
+proc worst_slack {from to delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -from $from -to $to -path_delay $delay -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set top_cells [get_cells -filter "ref_name != gemm_tile" *]
+set seams {}
+for {set row 0} {$row < 2} {incr row} {
+  for {set column 0} {$column < 4} {incr column} {
+    set here [dict get $tiles $row,$column]
+    if {$column < 3} {
+      lappend seams "tile ($row,$column) and ($row,[expr {$column + 1}])" $here [dict get $tiles $row,[expr {$column + 1}]] both
+    }
+    if {$row == 0} {
+      lappend seams "tile (0,$column) and (1,$column)" $here [dict get $tiles 1,$column] both
+      lappend seams "feeders into tile (0,$column)" top $here in
+    }
+  }
+}
+lappend seams "feeders into tile (1,0)" top [dict get $tiles 1,0] in
+lappend seams "tile (0,0) into the top" [dict get $tiles 0,0] top out
+lappend seams "tile (1,0) into the top" [dict get $tiles 1,0] top out
+
+set failed 0
+set worst_setup ""
+set worst_hold ""
+foreach {name first second direction} $seams {
+  set cells {}
+  foreach instance [list $first $second] {
+    lappend cells [expr {$instance eq "top" ? $top_cells : [get_cells $instance/*]}]
+  }
+  lassign $cells first_cells second_cells
+  set pairs [list $first_cells $second_cells]
+  if {$direction eq "both"} {
+    lappend pairs $second_cells $first_cells
+  }
+  set slacks {}
+  foreach {delay corner} {max slow min fast} {
+    set worst ""
+    foreach {from to} $pairs {
+      set slack [worst_slack $from $to $delay $corner]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    lappend slacks $worst
+  }
+  lassign $slacks setup hold
+  if {$setup eq "" || $hold eq ""} {
+    puts [format "flat_timing: seam %-30s no timed path" $name]
+    set failed 1
+    continue
+  }
+  set verdict [expr {$setup < 0 || $hold < 0 ? "fails" : "meets"}]
+  puts [format "flat_timing: seam %-30s setup %8.1f ps (SS), hold %7.1f ps (FF), %s" $name $setup $hold $verdict]
+  if {$verdict eq "fails"} {
+    set failed 1
+  }
+  if {$worst_setup eq "" || $setup < $worst_setup} {
+    set worst_setup $setup
+  }
+  if {$worst_hold eq "" || $hold < $worst_hold} {
+    set worst_hold $hold
+  }
+}
+
+# clock arrival at every sink of clk, SS
+# The skew takes each sink midway between its early and late arrival, as the port budgets do, and the
+# insertion takes the late arrival. The memories are clocked early by design, and they count as sinks.
+set sinks [all_registers -clock_pins -rise_clock clk -edge_triggered]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+  if {[get_property $pin is_clock]} {
+    lappend sinks $pin
+  }
+}
+set arrivals {}
+set insertion 0
+set tile_sinks 0
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  with_output_to_variable text [list report_arrival -scene slow $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    continue
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+  if {[regexp {^u_tile_\d_\d/} $name]} {
+    set insertion [expr {max($insertion, $late)}]
+    incr tile_sinks
+  }
+}
+if {![llength $arrivals] || !$tile_sinks} {
+  puts "flat_timing: FAIL, no clock arrival at the sinks of clk"
+  exit 1
+}
+set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "flat_timing: clk skew %.1f ps over %d sinks (limit %d), insertion %.1f ps at %d tile flops (limit %d)" \
+  $skew [llength $arrivals] $skew_limit $insertion $tile_sinks $insertion_limit]
+if {$skew > $skew_limit || $insertion > $insertion_limit} {
+  set failed 1
+}
+
+# whole design, for reference
+report_worst_slack -max
+report_worst_slack -min
+
+if {$worst_setup eq ""} {
+  set worst_setup NaN
+  set worst_hold NaN
+}
+puts [format "flat_timing: %s worst seam setup %.1f ps at SS, hold %.1f ps at FF, skew %.1f ps, tile insertion %.1f ps" \
+  [expr {$failed ? "FAIL" : "PASS"}] $worst_setup $worst_hold $skew $insertion]
+exit $failed
