@@ -75,4 +75,14 @@ The record of each run that decided something is linked in the last column.
      - 16,794
      - 2,556
      - `tile clock tree and routing <tile_route.rst>`_
-
+   * - tile-signoff-1
+     - gemm_tile
+     - whole sign-off
+     - +44.5
+     - 0
+     - +11.0
+     - 0
+     - 0 (stock-rule markers aside)
+     - 16,794
+     - 2,556
+     - `tile sign-off <tile_signoff.rst>`_
