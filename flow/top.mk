@@ -61,3 +61,77 @@ top-image: $(TOP_BUILD)/3_place.odb
 	mkdir -p doc/images
 	$(top_settings) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash -threads $(TOP_THREADS) -exit \
 	  flow/top_image.tcl > $(TOP_BUILD)/image.out 2>&1
+
+# clock tree, routing and finish
+TILE_FAST_LIB ?= build/gemm_tile/gemm_tile_fast.lib
+TILE_GDS ?= build/gemm_tile/6_final.gds
+TOP_HOLD_MARGIN := 10
+TOP_ROUTE_ADJUSTMENT := 0.1
+TOP_ROUTE_SETUP_GATE := 20
+
+top_late_settings = $(top_settings) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) CTS_ARGS='$(TREE_OPTIONS)' \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(TOP_ROUTE_SETUP_GATE)
+top_late_run = $(top_late_settings) $(PNR) -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_BUILD)/$(1).log $(2) \
+  > $(TOP_BUILD)/$(1).out 2>&1 || { tail -n 20 $(TOP_BUILD)/$(1).out; exit 1; }
+top_late_stamp = mkdir -p $(TOP_BUILD) && { echo '$(top_late_settings)'; cat $(2); } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+TOP_LATE_COMMON := flow/common.tcl constraints/gemm_func.sdc /opt/signoff/sdc.tcl $(TILE_LIB) $(TILE_FAST_LIB)
+TOP_CTS_INPUTS := flow/top_cts.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb
+TOP_ROUTE_INPUTS := flow/top_route.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb
+TOP_ECO_INPUTS := flow/top_eco.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
+TOP_FINISH_INPUTS := flow/top_finish.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_3_eco.odb
+TOP_STREAM_INPUTS := tools/stream_top.tcl flow/common.tcl $(TOP_BUILD)/6_final.odb $(TILE_GDS)
+
+.PHONY: top-cts top-route top-final top-routed-image
+
+$(TOP_BUILD)/4_cts.stamp: top-stamps $(TOP_CTS_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_BUILD)/4_cts.stamp
+	$(call top_late_run,4_cts,flow/top_cts.tcl)
+
+$(TOP_BUILD)/5_route.stamp: top-stamps $(TOP_ROUTE_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_2_route.spef &: $(TOP_BUILD)/5_route.stamp
+	$(call top_late_run,5_route,flow/top_route.tcl)
+
+$(TOP_BUILD)/5_3_eco.stamp: top-stamps $(TOP_ECO_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.def &: $(TOP_BUILD)/5_3_eco.stamp
+	$(call top_late_run,5_3_eco,flow/top_eco.tcl)
+
+$(TOP_BUILD)/6_finish.stamp: top-stamps $(TOP_FINISH_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_FINISH_INPUTS))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: \
+  $(TOP_BUILD)/6_finish.stamp
+	$(call top_late_run,6_finish,flow/top_finish.tcl)
+
+# the GDS holds the kit's cells of every flavour and the finished tile; the memories have no layout
+$(TOP_BUILD)/6_stream.stamp: top-stamps $(TOP_STREAM_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_STREAM_INPUTS))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_stream.stamp
+	$(call top_late_run,6_stream,tools/stream_top.tcl)
+
+# timing views of the finished top, one corner a session
+TOP_VIEWS_INPUTS := flow/top_views.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+
+$(TOP_BUILD)/views.stamp: top-stamps $(TOP_VIEWS_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_VIEWS_INPUTS))
+
+$(TOP_BUILD)/gemm_slow.lib $(TOP_BUILD)/gemm_typical.lib $(TOP_BUILD)/gemm_fast.lib &: $(TOP_BUILD)/views.stamp
+	$(foreach corner,slow typical fast,CORNER=$(corner) $(call top_late_run,views_$(corner),flow/top_views.tcl) &&) true
+
+doc/images/gemm_routed.png: $(TOP_BUILD)/6_final.def flow/top_routed_image.tcl
+	mkdir -p doc/images
+	$(top_settings) TOP_DEF=$(TOP_BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash \
+	  -threads $(TOP_THREADS) -exit flow/top_routed_image.tcl > $(TOP_BUILD)/routed_image.out 2>&1
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_3_eco.odb
+top-final: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/gemm_slow.lib doc/images/gemm_routed.png
+top-routed-image: doc/images/gemm_routed.png

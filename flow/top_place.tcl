@@ -8,6 +8,27 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# memory pins on M4 tracks
+# the memories' M4 pins lie 0.012 um above multiples of 0.048 um from their origin, so the router reaches
+# them only from an origin on that grid, while the floorplan puts the origins on rows; each memory moves
+# at most 0.036 um to the nearest such origin inside the core, which keeps the grid's vias on its pins
+set m4_pitch 0.048
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "gemm_tile"} continue
+  lassign [$inst getLocation] x y
+  set pitch [expr {round($m4_pitch * $dbu)}]
+  set snapped [expr {round(double($y) / $pitch) * $pitch}]
+  if {$snapped < $core_bottom} {
+    incr snapped $pitch
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $snapped
+  $inst setPlacementStatus FIRM
+}
+
 # seams
 # A net between two tiles is a straight wire across its channel, so no repair may buffer it.
 set seams 0

@@ -1,0 +1,330 @@
+source flow/common.tcl
+read_db $::env(TOP_BUILD)/3_place.odb
+
+# slow and fast corners
+# the memories have one typical view, which stands at both corners under its 10% derate
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+foreach {corner kit_corner tile_lib} [list slow SS $::env(TILE_LIB) fast FF $::env(TILE_FAST_LIB)] {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]
+    }
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+  read_liberty -corner $corner $tile_lib
+}
+read_constraints constraints/gemm_func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results {}
+
+proc note {line} {
+  puts $line
+  lappend ::results $line
+}
+
+proc pin_of {iterm} {
+  sta::db_to_sta_pin $iterm
+}
+
+proc clock_arrival {iterm} {
+  get_property [pin_of $iterm] arrival_max_rise
+}
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# clock wires
+# the kit prices clock wires at a lower layer's resistance, while the tree runs on M4 to M7; M5's own
+# values give the tree builder the delays that extraction will find
+set_wire_rc -clock -layer M5
+
+# memory clocks off the tree
+# the tree builder would put the 14 memories on a macro tree of their own, clocked apart from their
+# registers; their clock pins leave the net here and join the register tree once it is built
+set clock_net [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne "gemm_tile"} {
+    lappend memory_pins $iterm
+  }
+}
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+note "memory clock pins taken off the tree: [llength $memory_pins]"
+
+# tile clock feeds
+# every tile clock pin gets a buffer of its own just north of it, row 0 in the strip above the array and
+# row 1 in the 8 um channel between the rows, so no tree wire runs down the column channels, which hold
+# no rows
+set feed_cell BUFx6f_ASAP7_75t_L
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemm_tile"} {
+    lappend tiles $inst
+  }
+}
+foreach tile $tiles {
+  foreach pin {clk ring_clk} {
+    set iterm [$tile findITerm $pin]
+    lassign [centre_of [$iterm getBBox]] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double([[$tile getBBox] yMax]) / $dbu + 0.4}]]
+    set name [$tile getName]_${pin}_feed
+    insert_buffer -buffer_cell $feed_cell -load_pins [list [pin_of $iterm]] -location $location \
+      -buffer_name $name -net_name $name
+  }
+}
+
+# clock tree
+# LVT buffers keep the insertion delay to the tile pins within 300 ps
+set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memory clocks on the register tree
+# every memory input has a 50 ps hold check, so each memory is clocked about 60 ps ahead of the mean
+# arrival at the registers that write and read it; a memory clock pin loads 25 fF, so each memory gets a
+# driver of its own, whose input joins the clock path of the memory's nearest register at the first
+# ungated net up that path that is early enough, which keeps the branch short
+set memory_lead 60
+set memory_driver BUFx12f_ASAP7_75t_L
+set ungated [dict create $clock_net 1]
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {[$load isInputSignal] && [string match clkbuf* [$load_inst getName]]} {
+      set next [[$load_inst findITerm Y] getNet]
+      dict set ungated $next 1
+      lappend pending $next
+    }
+  }
+}
+note "ungated clk tree nets: [dict size $ungated]"
+
+# the ungated nets up a register's clock path, nearest first, with their drivers' arrival
+proc path_up {clock_pin} {
+  set found {}
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {[dict exists $::ungated $net]} {
+      lappend found [list $net [expr {$driver eq "NULL" ? 0.0 : [clock_arrival $driver]}]]
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return $found
+}
+
+proc early_net {clock_pin target} {
+  foreach entry [path_up $clock_pin] {
+    lassign $entry net arrival
+    if {$arrival <= $target} {
+      return $net
+    }
+  }
+  return $::clock_net
+}
+
+proc distance {first second} {
+  lassign [centre_of [$first getBBox]] x0 y0
+  lassign [centre_of [$second getBBox]] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+set memories {}
+foreach iterm $memory_pins {
+  dict lappend memories [$iterm getInst] $iterm
+}
+set memory_drivers {}
+dict for {memory clock_pins} $memories {
+  set outputs {}
+  set inputs {}
+  foreach iterm [$memory getITerms] {
+    if {[$iterm getNet] eq "NULL" || $iterm in $clock_pins} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [pin_of $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [pin_of $iterm]
+    }
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only -levels 4] \
+      [get_fanin -to $inputs -startpoints_only -levels 8]] {
+    if {[catch { sta::sta_to_db_pin $pin } db_pin] || $db_pin eq "NULL"} continue
+    set clock_pin [[$db_pin getInst] findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match SDF* [[[$db_pin getInst] getMaster] getName]]} {
+      dict set registers $clock_pin 1
+    }
+  }
+  set registers [dict keys $registers]
+  set arrivals [lmap iterm $registers { clock_arrival $iterm }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $memory_lead}]
+  set nearest [lindex [lsort -real -index 0 [lmap iterm $registers {
+    list [distance $iterm [lindex $clock_pins 0]] $iterm
+  }]] 0 1]
+
+  set driver_guess 20
+  set net [early_net $nearest [expr {$target - $driver_guess}]]
+  foreach iterm $clock_pins {
+    $iterm connect $net
+  }
+  lassign [centre_of [[lindex $clock_pins 0] getBBox]] pin_x pin_y
+  set name "[string map {\\ {} [ _ ] {} . _} [$memory getName]]_clock"
+  set driver [insert_buffer -buffer_cell $memory_driver -load_pins [lmap iterm $clock_pins { pin_of $iterm }] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name $name -net_name $name]
+  dict set memory_drivers $memory [list [sta::sta_to_db_inst $driver] $clock_pins $target $nearest \
+    [llength $arrivals] $mean]
+}
+detailed_placement
+
+# the drivers' own delay is measured in place, and each input moves to the net that then fits; a memory
+# whose registers sit behind a clock gate finds no ungated net late enough, so buffers go in ahead of its
+# driver until the next one would pass the target by more than 10 ps
+set line_buffer BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+dict for {memory entry} $memory_drivers {
+  lassign $entry driver clock_pins target nearest
+  set input [$driver findITerm A]
+  set own [expr {[clock_arrival [lindex $clock_pins 0]] - [clock_arrival $input]}]
+  set net [early_net $nearest [expr {$target - $own}]]
+  $input disconnect
+  $input connect $net
+}
+estimate_parasitics -placement
+set line_cells {}
+dict for {memory entry} $memory_drivers {
+  lassign $entry driver clock_pins target
+  set head [$driver findITerm A]
+  lassign [centre_of [$driver getBBox]] x y
+  set step 20.0
+  for {set stage 0} {$stage < 12} {incr stage} {
+    set arrival [clock_arrival [lindex $clock_pins 0]]
+    if {$arrival + $step > $target + 10} break
+    set name "[string map {\\ {} [ _ ] {} . _} [$memory getName]]_clock_line"
+    set cell [insert_buffer -buffer_cell $line_buffer -load_pins [list [pin_of $head]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
+    set head [[sta::sta_to_db_inst $cell] findITerm A]
+    lappend line_cells [sta::sta_to_db_inst $cell]
+    estimate_parasitics -placement
+    set step [expr {[clock_arrival [lindex $clock_pins 0]] - $arrival}]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+note "buffers in memory clock lines: [llength $line_cells]"
+note [format "%-34s %9s %7s %7s %7s  %s" memory registers mean target clock "tree net"]
+dict for {memory entry} $memory_drivers {
+  lassign $entry driver clock_pins target nearest count mean
+  set net [[[$driver findITerm A] getNet] getName]
+  note [format "%-34s %9d %7.1f %7.1f %7.1f  %s" [$memory getName] $count $mean $target \
+    [clock_arrival [lindex $clock_pins 0]] $net]
+}
+
+# hand-placed clock cells
+# the repairs below would size or remove the feeds, drivers and lines like any other buffer
+foreach inst [$block getInsts] {
+  if {[regexp {_(feed|clock|clock_line)\d*$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# port budgets against the built tree
+# the constraints are read again now, so that the port delays count from the mean clock arrival at the
+# registers and not from the ideal clock
+set ::clock_tree_built 1
+read_constraints constraints/gemm_func.sdc
+set_propagated_clock [all_clocks]
+
+# repair on the tree
+# hold is repaired at both corners to the margin that the later stages keep
+estimate_parasitics -placement
+repair_design
+set cells_before [llength [$block getInsts]]
+set names_before {}
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# open constraints
+# the constraints leave the reset pins without an input delay and the unused scan inputs of the top's
+# own chains unconstrained; check_setup's findings go to the results instead of stopping the run
+with_output_to_variable setup_report { check_setup -verbose }
+foreach line [split $setup_report \n] {
+  if {[string trim $line] ne ""} {
+    note "check_setup: [string trim $line]"
+  }
+}
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]] && [string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+note "cells added by repair_timing: [expr {[llength [$block getInsts]] - $cells_before}], hold buffers $hold_cells"
+
+# feeds of the tile clock pins as placed
+foreach tile $tiles {
+  foreach pin {clk ring_clk} {
+    set driver [[[$tile findITerm $pin] getNet] getFirstOutput]
+    set feed [$driver getInst]
+    lassign [$feed getLocation] x y
+    note [format "%s/%s fed by %s at (%.2f, %.2f), arrival %.1f ps" [$tile getName] $pin [$feed getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_arrival [$tile findITerm $pin]]]
+  }
+}
+
+# results
+estimate_parasitics -placement
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  note [format "%s registers at the slow corner: %d, clock arrival %.1f to %.1f ps, mean %.1f ps" $clock \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+with_output_to_variable report {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1
+  }
+  report_design_area
+}
+puts $report
+set file [open $::env(TOP_BUILD)/4_cts.results.txt w]
+puts $file [join $results \n]
+puts $file $report
+close $file
+write_db $::env(TOP_BUILD)/4_cts.odb
+write_def $::env(TOP_BUILD)/4_cts.def
