@@ -25,7 +25,7 @@ TOP_FLOORPLAN_INPUTS := flow/top_floorplan.tcl flow/common.tcl flow/top_lef.tcl 
   $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB)
 TOP_SCAN_INPUTS := flow/top_scan.tcl $(TOP_BUILD)/1_floorplan.odb
 TOP_PLACE_INPUTS := flow/top_place.tcl flow/common.tcl flow/top_liberty.tcl constraints/gemm_func.sdc \
-  /opt/signoff/sdc.tcl $(TILE_LIB) $(TOP_BUILD)/2_scan.odb
+  /opt/signoff/sdc.tcl $(TILE_LIB) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/2_scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-checks top-image top-stamps
 
@@ -78,8 +78,8 @@ top_late_stamp = mkdir -p $(TOP_BUILD) && { echo '$(top_late_settings)'; cat $(2
 
 TOP_LATE_COMMON := flow/common.tcl constraints/gemm_func.sdc /opt/signoff/sdc.tcl $(TILE_LIB) $(TILE_FAST_LIB)
 TOP_CTS_INPUTS := flow/top_cts.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb
-TOP_ROUTE_INPUTS := flow/top_route.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb
-TOP_ECO_INPUTS := flow/top_eco.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
+TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb
+TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 TOP_FINISH_INPUTS := flow/top_finish.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_3_eco.odb
 TOP_STREAM_INPUTS := tools/stream_top.tcl flow/common.tcl $(TOP_BUILD)/6_final.odb $(TILE_GDS)
 

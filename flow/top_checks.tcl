@@ -298,6 +298,97 @@ foreach inst [$block getInsts] {
 judge "every flop a scan flop" [expr {![llength $plain] && $scan > 0}] \
   "$scan scan flops, [llength $plain] plain [lsort -unique $plain]"
 
+# scan chains of the top's own logic
+# Each chain runs in one clock domain from its scan input to its scan output, through buffers that
+# repair may have added, and every scan flop of the top is on exactly one chain.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[$net getBTermCount] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+proc repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc chain_loads {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set name [[$pin getMTerm] getName]
+    if {$name eq "SI"} {
+      lappend found $pin
+    } elseif {$name eq "A" && [repeater $inst]} {
+      set found [concat $found [chain_loads [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "A" && [repeater $inst] && [reaches [[$inst findITerm Y] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set on_chain {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set on_chain [$inst getName] 0
+  }
+}
+set chain_faults {}
+set lengths {}
+foreach {input output domain} {
+  scan_in[8] scan_out[8] clk scan_in[9] scan_out[9] clk scan_in[10] scan_out[10] clk
+  scan_in[11] scan_out[11] clk ring_scan_in[2] ring_scan_out[2] ring_clk
+} {
+  set net [[$block findBTerm $input] getNet]
+  set length 0
+  set domains {}
+  set last ""
+  while {[llength [set loads [chain_loads $net]]] == 1} {
+    set last [[lindex $loads 0] getInst]
+    if {[dict get $on_chain [$last getName]]} {
+      lappend chain_faults "[$last getName] is on two chains"
+      break
+    }
+    dict set on_chain [$last getName] 1
+    dict set domains [clock_port $last] 1
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  if {[llength $loads] > 1} {
+    lappend chain_faults "the chain from $input forks after $length flops"
+  } elseif {![reaches $net [[$block findBTerm $output] getNet]]} {
+    lappend chain_faults "the chain from $input ends after $length flops, short of $output"
+  }
+  if {$length && [dict keys $domains] ne $domain} {
+    lappend chain_faults "the chain from $input runs in [dict keys $domains], not $domain alone"
+  }
+  if {$last ne "" && [regexp {(^|\.)meta(\$|$)} [$last getName]]} {
+    lappend chain_faults "the chain from $input ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths "$input $length"
+}
+set loose [dict keys [dict filter $on_chain value 0]]
+if {[llength $loose]} {
+  lappend chain_faults "[llength $loose] scan flops on no chain, such as [lindex $loose 0]"
+}
+judge "scan chains of the top" [expr {![llength $chain_faults]}] \
+  [join [concat [list [join $lengths {, }]] $chain_faults] {; }]
+
 puts "$passed passed, [llength $faults] failed"
 if {[llength $faults]} {
   error "floorplan targets missed: [join $faults {, }]"

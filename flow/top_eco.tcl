@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
 
 # repair
 # only new and resized cells may move, so that the rest of the routing stands
+source flow/top_seams.tcl
+hold_seams $block
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst [$block getInsts] {
@@ -84,8 +86,9 @@ check_placement -verbose
 
 if {[dict size $changed]} {
   detailed_route -output_drc $results/5_3_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  check_antennas
 }
+release_seams $block
+check_antennas
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

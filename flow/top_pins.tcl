@@ -6,14 +6,14 @@ proc bus_names {name width} {
   return $names
 }
 
-# The tile pin behind a port, through at most one buffer or inverter.
+# The tile output pin behind a port, through at most one buffer or inverter.
 proc tile_pin_of {port} {
   set net [[$::block findBTerm $port] getNet]
   for {set hop 0} {$hop < 2} {incr hop} {
     set next ""
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master getName] eq "gemm_tile"} {
+      if {[$master getName] eq "gemm_tile" && [$iterm isOutputSignal]} {
         return $iterm
       }
       if {[$iterm isOutputSignal] && [llength [$master getMTerms]] <= 4} {

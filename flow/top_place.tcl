@@ -46,6 +46,170 @@ puts "seam nets kept unbuffered: $seams"
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60
 
+# clock domain of a flop, through the clock gates and buffers ahead of it
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[$net getBTermCount] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+}
+
+# order flops west to east in columns 2 um wide, up one column and down the next
+proc chain_order {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set column [expr {int($x / 2.0)}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $height $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# join a chain from its input port through the flops to its output port
+proc stitch {flops scan_in scan_out} {
+  global block
+  set previous [[$block findBTerm $scan_in] getNet]
+  foreach inst $flops {
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # the RTL ties the scan output low, so a buffer from the last flop takes the place of the tie buffer;
+  # its name holds no brackets, which parasitics readers take for a bus index and then miss the cell
+  set port_net [[$block findBTerm $scan_out] getNet]
+  foreach pin [$port_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      odb::dbInst_destroy [$pin getInst]
+    }
+  }
+  set name "[string map {\[ _ \] {}} $scan_out]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set last [[lindex $flops end] getBBox]
+  $buffer setLocation [$last xMin] [$last yMin]
+  $buffer setPlacementStatus PLACED
+  return [llength $flops]
+}
+
+# the top's own chains
+# The clk flops are cut by height into four chains of equal length, which take the four scan outputs
+# in their order from south to north, and the ring_clk flops form one chain. No chain may end on the
+# first stage of a synchronizer (the meta flop of gemm_sync), so such a flop moves one place up.
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_port $inst] $inst
+  }
+}
+if {[lsort [dict keys $domains]] ne {clk ring_clk}} {
+  error "scan flops in the clock domains [dict keys $domains], not clk and ring_clk"
+}
+set by_height [lmap entry [lsort -real -index 0 [lmap inst [dict get $domains clk] {
+  list [lindex [centre $inst] 1] $inst
+}]] { lindex $entry 1 }]
+set outputs [lsort -integer -index 1 [lmap bit {8 9 10 11} {
+  set box [[$block findBTerm "scan_out\[$bit\]"] getBBox]
+  list $bit [expr {[$box yMin] + [$box yMax]}]
+}]]
+set count [llength $by_height]
+set own_chains {}
+foreach output $outputs quarter {0 1 2 3} {
+  set bit [lindex $output 0]
+  set flops [lrange $by_height [expr {$quarter * $count / 4}] [expr {($quarter + 1) * $count / 4 - 1}]]
+  lappend own_chains [list "scan_in\[$bit\]" "scan_out\[$bit\]" $flops]
+}
+lappend own_chains [list "ring_scan_in\[2\]" "ring_scan_out\[2\]" [dict get $domains ring_clk]]
+
+# chains through the tile rows
+# a tile joins each of its scan inputs to its scan output through its own chain, of the length and
+# polarity that the tile's flow reported beside its abstract
+set tile_chains {}
+set tile_report [open [file join [file dirname $::env(TILE_LEF)] scan_chains.txt]]
+foreach line [lrange [split [read $tile_report] \n] 1 end] {
+  if {[llength $line] == 4} {
+    lassign $line input output length polarity
+    dict set tile_chains $input [list $output $length [expr {$polarity eq "inverted"}]]
+  }
+}
+close $tile_report
+
+proc through_tiles {scan_in} {
+  global block tile_chains
+  set net [[$block findBTerm $scan_in] getNet]
+  set length 0
+  set inverted 0
+  while {1} {
+    set next ""
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      if {$master eq "gemm_tile"} {
+        lassign [dict get $tile_chains [[$pin getMTerm] getName]] output tile_length tile_inverted
+        incr length $tile_length
+        set inverted [expr {$inverted ^ $tile_inverted}]
+        set next [[$inst findITerm $output] getNet]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  set ports [$net getBTerms]
+  if {$length == 0 || [llength $ports] != 1} {
+    error "the chain from $scan_in passes no tile or ends on net [$net getName], not on a port"
+  }
+  list [[lindex $ports 0] getName] $length $inverted
+}
+
+# stitching and chain report
+set chain_report [open $::env(TOP_BUILD)/scan_chains.txt w]
+puts $chain_report [format "%-14s %-14s %6s %s" input output flops polarity]
+set own_inputs [lmap chain $own_chains { lindex $chain 0 }]
+set tile_inputs {}
+foreach bterm [$block getBTerms] {
+  set scan_in [$bterm getName]
+  if {[string match *scan_in* $scan_in] && $scan_in ni $own_inputs} {
+    lappend tile_inputs $scan_in
+  }
+}
+foreach scan_in [lsort -dictionary $tile_inputs] {
+  lassign [through_tiles $scan_in] scan_out length inverted
+  puts $chain_report [format "%-14s %-14s %6d %s" $scan_in $scan_out $length [expr {$inverted ? "inverted" : "same"}]]
+}
+foreach chain $own_chains {
+  lassign $chain scan_in scan_out flops
+  set flops [chain_order $flops]
+  if {[regexp {(^|\.)meta(\$|$)} [[lindex $flops end] getName]]} {
+    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  }
+  if {[regexp {(^|\.)meta(\$|$)} [[lindex $flops end] getName]]} {
+    error "the chain to $scan_out ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  set length [stitch $flops $scan_in $scan_out]
+  puts $chain_report [format "%-14s %-14s %6d %s" $scan_in $scan_out $length [expr {$length % 2 ? "inverted" : "same"}]]
+}
+close $chain_report
+
 # repair
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H

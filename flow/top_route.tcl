@@ -136,6 +136,10 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# seam wires held straight while the rest is routed
+source flow/top_seams.tcl
+puts "seam nets held as straight special wires: [hold_seams $block]"
+
 # global route
 # M7 carries signals between the chip's bands, which stand as obstructions in the floorplan
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -170,6 +174,7 @@ if {$setup < -$::env(ROUTE_SETUP_GATE) || $hold < 0} {
 
 # detailed route
 detailed_route -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "seam nets released as routed wires: [release_seams $block]"
 check_antennas
 
 # timing on extracted wires

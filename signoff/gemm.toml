@@ -64,3 +64,28 @@ name = "res_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "ring_scan_in*", "ring_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's own chains stitched after global placement"
+
+# crossings of the top's own logic
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring.clear_request", "u_top_ring.parity_test_bit", "u_top_ring.u_status.acknowledge", "u_top_ring.u_status.sticky"]
+reason = "single-bit levels into the two-flop synchronizers of gemm_sync: the parity test bit and the clear request into clk, the sticky status and the clear acknowledge into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta"]
+reason = "the core reset is asserted and released asynchronously at the port and synchronized by two flops before it resets the clk domain synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_top_ring.u_reset_sync.meta"]
+reason = "the ring reset is asserted and released asynchronously at the port and synchronized by two flops before it resets the ring_clk domain synchronously"
