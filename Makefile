@@ -32,3 +32,24 @@ floorplan-checks: $(TILE_DIR)/checks.passed $(if $(wildcard flow/top.mk),top-che
 
 clean:
 	rm -rf $(CLEAN_DIRS) $(TOP_BUILD)
+
+# hand-off views
+# the top's GDS, LEF, netlist, extraction, constraints by mode and timing views, and the tile's abstract
+# with its pin order
+HANDOFF_DIR := build/handoff
+CLEAN_DIRS += $(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff: tile-final top-final
+	mkdir -p $(HANDOFF_DIR)
+	cp build/gemm/6_final.gds $(HANDOFF_DIR)/gemm.gds
+	cp build/gemm/gemm.lef $(HANDOFF_DIR)/gemm.lef
+	cp build/gemm/6_final.v $(HANDOFF_DIR)/gemm.v
+	cp build/gemm/6_final.spef $(HANDOFF_DIR)/gemm.spef
+	cp build/gemm/scan_chains.txt $(HANDOFF_DIR)/gemm_scan_chains.txt
+	cp constraints/gemm_func.sdc constraints/gemm_shift.sdc $(HANDOFF_DIR)/
+	cp build/gemm/gemm_slow.lib build/gemm/gemm_typical.lib build/gemm/gemm_fast.lib $(HANDOFF_DIR)/
+	cp $(TILE_DIR)/gemm_tile.lef $(TILE_DIR)/gemm_tile_slow.lib $(TILE_DIR)/gemm_tile_typical.lib \
+	  $(TILE_DIR)/gemm_tile_fast.lib $(HANDOFF_DIR)/
+	python3 flow/pin_order.py $(TILE_DIR)/gemm_tile.lef $(HANDOFF_DIR)/gemm_tile_pin_order.csv
+	python3 flow/pin_order.py build/gemm/gemm.lef $(HANDOFF_DIR)/gemm_pin_order.csv
