@@ -59,7 +59,10 @@ it. Bench runs are named as in the bench's README.
        reset and leave reset with old values.
      - Each gate is open while its domain's reset is asserted.
      - bench ``reset_core`` and ``reset_min`` from random start states; the
-       four-state simulation, not yet run
+       four-state simulation (no control output unknown after reset). That
+       simulation treats an unknown gate enable as a clock edge, so it still passes
+       with the reset taken out of a gate's enable; the bench runs are the
+       stronger cover.
    * - R7
      - low
      - At ``TILE_ROWS`` = 7 a k of A needs 3.5 beats, and a beat count from the
@@ -73,14 +76,19 @@ it. Bench runs are named as in the bench's README.
        balanced to their registers about 2,220 inputs need hold buffers.
      - Macro clock pins are taken off the macro tree and clocked about 60 ps
        ahead of their registers.
-     - the first full pass: hold at FF after the clock tree (not yet run)
+     - run record "Top clock tree, routing and first whole sign-off": each
+       memory is clocked 41 to 73 ps ahead of the mean of its registers at SS,
+       and repair after the tree adds 2,318 hold buffers at FF, most of them on
+       the scan hops; hold is met at every corner in sign-off
    * - R9
      - low
      - The B hop between tile rows is 108 um, not 60 um, and the drain and scan
        hops between edge registers are short on hold.
      - Seam budgets per direction; each tile gives its edge hops about 35 ps of
        hold margin.
-     - the flat timing run of the assembled top (not yet run)
+     - the project's flat timing check on both levels' final netlists and
+       extraction: every seam meets, the worst at +163.0 ps setup (SS) and
+       +31.8 ps hold (FF)
    * - R10
      - low
      - Four consecutive columns lie in two drain lanes, so a rounder reading one
@@ -101,8 +109,8 @@ it. Bench runs are named as in the bench's README.
        budget with 550 ps of insertion.
      - Not a fault: port budgets count from the mean clock arrival at the
        registers.
-     - sign-off timing in ``func``: port budgets and the clocks check (early
-       sign-off of the placed top passes; the whole run is not yet made)
+     - sign-off timing in ``func``: port budgets and the clocks check of the
+       routed top pass (port skew 17.8 ps at SS against 44.5 ps)
    * - S1
      - high
      - With ``res_tready`` held low after tile n's products, the load of tile
