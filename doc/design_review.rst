@@ -78,8 +78,8 @@ it. Bench runs are named as in the bench's README.
        ahead of their registers.
      - run record "Top clock tree, routing and first whole sign-off": each
        memory is clocked 41 to 73 ps ahead of the mean of its registers at SS,
-       and repair after the tree adds 2,318 hold buffers at FF, most of them on
-       the scan hops; hold is met at every corner in sign-off
+       and repair after the tree adds 2,318 hold buffers at FF (1,299 before the
+       top's scan chains were stitched); hold is met at every corner in sign-off
    * - R9
      - low
      - The B hop between tile rows is 108 um, not 60 um, and the drain and scan
