@@ -94,3 +94,37 @@ The clocks check gave 372 ps of mean insertion at SS, 40.1 ps of skew, 17.8 ps
 of port skew (limit 44.5 ps) and 31.6 ps of clock slew at TT. Power on the
 workload was 117.3 mW at TT, 100.5 mW of it in the memories' estimated figures.
 Coverage was 100% of lines and branches and the mutant score 93% (28 of 30).
+
+Scan chains and straight seams
+------------------------------
+
+The top's own registers were then stitched into four ``clk`` chains of 3,516 and
+3,517 flops and one ``ring_clk`` chain of 72, by location after global placement,
+and ``crossing`` and ``inserted`` entries were added to the sign-off configuration.
+The pin script had followed the tie net behind the unused scan outputs into a tile
+input and put those outputs beside tile row 1; it now takes only tile outputs, and
+the outputs of the top's chains stand beside the north strip.
+
+With the chains in, one B seam net in the channel between the tile rows came out
+bent: a ``ring_clk`` tree net that runs along the channel on M6 changed rows on M5
+on the track next to it, and the router took the seam net down to M3 around the
+via. The route stage now draws every net between facing tile pins as one straight
+wire on its pins' track and holds it as a special wire while the router works, and
+turns it back into an ordinary routed wire afterwards; the ECO stage does the same
+around its routing.
+
+==========================  ============  ==============================
+figure (flow)               commit        scan chains and held seams
+                            14c5078
+==========================  ============  ==============================
+setup at SS                 +16.8 ps      +18.6 ps
+hold at FF                  +15.1 ps      +11.8 ps
+hold buffers after tree     1,299         2,318
+ECO new cells               385           753
+router violations           0             0
+seam nets straight          1,242         1,242 (1,241 before holding)
+cell area                   52,923 um2    53,241 um2
+==========================  ============  ==============================
+
+The scan shift simulation passes on all 15 chains of the top (37,051 flops, with
+the tiles' chains) and the floorplan and scan checks pass on the placed top.
