@@ -51,10 +51,11 @@ figure                    global       detailed     ECO, final
 setup at SS (flow)        +5.1 ps      +16.8 ps     +16.8 ps
 hold at FF (flow)         +14.9 ps     +14.7 ps     +15.1 ps
 router violations                      0            0
-cell area                 52,894 um2   52,894 um2   52,923 um2
+design area               52,894 um2   52,894 um2   52,923 um2
 ========================  ===========  ===========  ===========
 
-All 1,242 seam nets cross their channel as one straight wire.
+Design area is that of the flow's report, with the memories and tiles. All
+1,242 seam nets cross their channel as one straight wire.
 
 First whole sign-off of the top
 -------------------------------
@@ -123,7 +124,7 @@ hold buffers after tree     1,299         2,318
 ECO new cells               385           753
 router violations           0             0
 seam nets straight          1,242         1,242 (1,241 before holding)
-cell area                   52,923 um2    53,241 um2
+design area                 52,923 um2    53,241 um2
 ==========================  ============  ==============================
 
 The scan shift simulation passes on all 15 chains of the top (37,051 flops, with
