@@ -129,3 +129,39 @@ design area                 52,923 um2    53,241 um2
 
 The scan shift simulation passes on all 15 chains of the top (37,051 flops, with
 the tiles' chains) and the floorplan and scan checks pass on the placed top.
+
+Power grid
+----------
+
+The first whole run gave 6.79% drop on VDD and 20.8% on VSS, both at the sum
+memories at the south end of the west leg. pdngen's report of failed vias listed
+183 stacks from M6 to M9 as obstructed: the M8 pitch (20 um) did not follow the
+M6 pitch (8.64 um), and wherever an M8 strap of either net came within about
+1 um of an M6 strap, every stack along that M6 strap was dropped. Below 31.8 um
+no M6 strap of VSS in the west leg had a stack, so the sum memories' ground
+current climbed the narrow M5 straps. With every stack restored the drop was
+still 6.45% and 6.90%, since each sum memory draws about 11 mA (7.7 mW at TT) and
+one of them lies wholly under an M7 band, where no stack may stand.
+
+The grid was rebuilt step by step, each step judged by the same static analysis
+on the finished layout:
+
+==========================================  ======  ======
+step                                        VDD     VSS
+==========================================  ======  ======
+M8 straps midway between M6 straps          6.45%   6.90%
+four M9 straps a band period                4.37%   4.41%
+M6 straps 0.544 um wide                     3.44%   3.49%
+memories' own M5 straps joined to M6        1.91%   2.46%
+a second M6 pair in every other gap         1.16%   1.39%
+six M9 straps a period, at the band edges   0.95%   1.04%
+==========================================  ======  ======
+
+Sign-off's ``ir`` check on that layout gave 0.97% (VDD) and 1.11% (VSS), with the
+tiles' own power of 6.77 mW each now counted. The same layout still broke the
+deck: the stacks used bar cuts of V6 34 nm apart across the full width of the
+1.6 um M9 straps, which also left M7 pads 1.58 um wide (M7.W.2 allows 640 nm).
+The stacks now use cuts 0.34 um apart in at most two columns, which removed every
+such pad and close pair from the grid, and the flow's own analysis then gave
+1.23% and 1.41%. The stacks stand over about 150 of the 329 free M7 tracks in
+each band period; the bands themselves hold none.
