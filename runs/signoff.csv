@@ -1,4 +1,18 @@
 name,figure,value
+gemm,bench_tile_cycles,2066
+gemm,cell_area_um2,9845.42
+gemm,core_area_um2,84377.8
+gemm,die_area_um2,85174.7
+gemm,excepted_endpoints,32
+gemm,exceptions,14
+gemm,hold_slack_ns,0.01091
+gemm,max_delays_ns,0.889
+gemm,period_ns,0.889
+gemm,power_mw,171.75
+gemm,setup_slack_ns,0.01706
+gemm,synth_cells,45467
+gemm,timed_endpoints,63790
+gemm,wire_length_um,418199
 gemm_tile,bench_tile_cycles,2066
 gemm_tile,cell_area_um2,2556.14
 gemm_tile,core_area_um2,3602.78
