@@ -2,10 +2,12 @@ Integration notes
 =================
 
 These notes are for the chip's integration of the engine. The engine is delivered
-as a hard macro with its GDS, LEF, Liberty, netlist with its constraints, and the
-tile abstract with its pin order. Of these, only the placed views exist so far;
-the routed views follow the first full pass, and the figures below that depend on
-them are marked as planned.
+as a hard macro with its GDS, LEF, Liberty at the slow, typical and fast corners,
+netlist, extraction and constraints of both modes, and the tile abstract with its
+pin order. ``make handoff`` builds them all from the finished layouts into
+``build/handoff``. The memories have abstracts and typical timing only, so the
+GDS holds no layout inside them and every figure that rests on them is an
+estimate.
 
 Outline and pins
 ----------------
@@ -48,7 +50,24 @@ level are in ``constraints/``. In ``shift`` the twelve ``clk`` chains and three
 ``ring_clk`` chains are reached through ``scan_in``, ``scan_out``,
 ``ring_scan_in`` and ``ring_scan_out``; chains 0 to 3 run through tile row 0, 4 to
 7 through tile row 1 and 8 to 11 through the top. The chains are stitched after
-synthesis, so their lengths and polarities are given with the netlist.
+synthesis, so their lengths and polarities are given with the netlist
+(``gemm_scan_chains.txt``). In the finished layout they are:
+
+==================================  ==========================  ======  =========
+inputs                              through                     flops   polarity
+==================================  ==========================  ======  =========
+``scan_in[0]``, ``scan_in[4]``      tile rows 0 and 1           3,296   same
+``scan_in[1]``, ``scan_in[5]``      tile rows 0 and 1           2,328   same
+``scan_in[2]``, ``scan_in[6]``      tile rows 0 and 1           2,512   same
+``scan_in[3]``, ``scan_in[7]``      tile rows 0 and 1           3,120   same
+``scan_in[8]``, ``[9]``, ``[11]``   the top's own registers     3,517   inverted
+``scan_in[10]``                     the top's own registers     3,516   same
+``ring_scan_in[0]``, ``[1]``        tile rows 0 and 1           200     same
+``ring_scan_in[2]``                 the top's own registers     72      same
+==================================  ==========================  ======  =========
+
+A chain holds registers of one clock only and has no lockup latch. ``scan_en``
+reaches every scan register through a buffer tree inside the macro.
 
 Tile abstract
 -------------

@@ -374,7 +374,9 @@ by the west leg's memories; the strip above the array is therefore about 61 um
 tall, more than the plan's 30 um. Operand pins are on the north edge; result, ring
 and scan input pins on the west edge; scan outputs on the east edge, on the tracks
 of the tile pins that drive them. Eleven routing blockages in bands keep 33.4% of
-the M7 tracks free for the chip's buses. Supply straps run on M8 and M9 between the
-bands, with the supply pins on M9; each tile's M6 supply pins are reached by
-stacked vias.
+the M7 tracks free for the chip's buses. The grid has straps on M5, M6, M8 and M9, and
+each memory has M5 straps of its own joined to M6. Six M9 straps stand in each
+space between two bands and carry the supply pins, and the stacks from M6 to M9,
+those onto the tiles' M6 supply pins among them, stand outside the bands. The
+top's share of the static drop is 2.0% of the supply, and the tile's 1.0%.
 

@@ -29,10 +29,10 @@ Excerpt of the report::
   PASS  clocks       16 of 16 items passed, 1108 s
   PASS  routing      6 of 6 items passed, 1612 s
   PASS  mutants      2 of 2 items passed, 1827 s
-  PASS  drc          3 of 3 items passed
+  PASS  drc          3 of 3 items passed, 2282 s
           note: the deck ran on 175 of the die's 875 windows; --seed draws others
           note: 120627 markers lie in 16 rules that stock blocks break too, and are not judged
-  PASS  levels       1 of 1 items passed
+  PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF PASS gemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ========================  ==============================  ==============================
