@@ -34,8 +34,10 @@ Clocks and resets
 enter at the pins named in the interface and have their trees inside the macro.
 Port budgets count from the mean clock arrival at the engine's registers: an
 operand input may arrive 445 ps after that edge, a result output is valid 355 ps
-before the next, and ring ports have 4 ns each way. The planned insertion delay at
-the tile flops is at most 595 ps.
+before the next, and ring ports have 4 ns each way. In the finished layout the
+mean clock arrival at the top's registers is 367 ps at SS, and the insertion at
+the tile flops, measured flat, is at most 398 ps, against a limit of 595 ps
+(run record "Top sign-off").
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and synchronized inside. They must be
 held for at least 48 ``clk`` cycles and 16 ``ring_clk`` cycles, and each domain may

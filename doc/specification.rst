@@ -380,3 +380,17 @@ space between two bands and carry the supply pins, and the stacks from M6 to M9,
 those onto the tiles' M6 supply pins among them, stand outside the bands. The
 top's share of the static drop is 2.0% of the supply, and the tile's 1.0%.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``657ffbb``, the last change to ``rtl/``; both levels
+pass sign-off built from it. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is then made as an ECO.
+
+At freeze the top's die outline is 348.192 x 244.620 um, with a core of
+346.464 x 243.540 um. The outline is set by the tile array and the memories of the
+west leg rather than by a utilization target. In the finished layout the memories
+and tiles take 43,005 um2 and the standard cells 9,845 um2, which fill 62.9% of
+the core (run record "Top sign-off"). The tile's die is 43.848 x 85.320 um, from
+60% utilization at the floorplan, and the finished tile fills 71.6% of its core.
