@@ -386,7 +386,7 @@ RTL freeze
 
 The RTL is frozen at commit ``657ffbb``, the last change to ``rtl/``; both levels
 pass sign-off built from it. A later change to the RTL needs a reason from a
-report, a review or a failing test, and is then made as an ECO.
+report, a review or a failing test.
 
 At freeze the top's die outline is 348.192 x 244.620 um, with a core of
 346.464 x 243.540 um. The outline is set by the tile array and the memories of the
