@@ -86,3 +86,47 @@ The record of each run that decided something is linked in the last column.
      - 16,794
      - 2,556
      - `tile sign-off <tile_signoff.rst>`_
+   * - top-route-1
+     - gemm
+     - GDS, ECO (``14c5078``)
+     - +16.8
+     - 0
+     - +15.1
+     - 2 tracks on 1 edge (global)
+     - 0
+     - 62,409
+     - 9,662
+     - `top clock tree, routing and sign-off <top_route.rst>`_
+   * - top-signoff-1
+     - gemm
+     - whole sign-off, FAIL (``14c5078``)
+     - +18.3
+     - 0
+     - +14.7
+     -
+     - 687 (grid vias)
+     - 62,409
+     - 9,662
+     - `top clock tree, routing and sign-off <top_route.rst>`_
+   * - top-place-2
+     - gemm
+     - placement, chains stitched (``094dfd8``)
+     - +2.7
+     - 0
+     - +19.4 (ideal)
+     -
+     -
+     - 58,551
+     - 9,545
+     - `top clock tree, routing and sign-off <top_route.rst>`_
+   * - top-signoff-2
+     - gemm
+     - whole sign-off, PASS (``a08266d``)
+     - +17.1
+     - 0
+     - +10.9
+     - 2 tracks on 1 edge (global)
+     - 0 (stock-rule markers aside)
+     - 64,985
+     - 9,845
+     - `top sign-off <top_signoff.rst>`_
