@@ -69,7 +69,9 @@ skew and insertion     82.9 ps across the hierarchy (limit 100), 398.0 ps at til
 scan shift             tile 5 chains of 2,864 flops, top 15 chains of 37,051 flops
 =====================  ===================================================================
 
-What the run leaves open: its DRC deck judged a fifth of the die's windows, the
+A second draw of the deck's windows (``--only drc --seed 2``) also passed, with
+121,657 markers in 14 stock rules and none judged. What the runs leave open: each
+draw judged a fifth of the die's windows, the
 memories are black boxes with typical timing only, so their paths, power and drop
 are estimates, and the top is timed with the tile's Liberty views, so paths inside
 a tile are judged by the tile's own run and by the flat timing check. The SDC sets
