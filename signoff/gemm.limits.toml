@@ -65,3 +65,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2450
+
+# outline at RTL freeze: 348.192 x 244.620 um, set by the tile array at 60% and the memories' L
+[[goal]]
+figure = "die_area_um2"
+max = 85175

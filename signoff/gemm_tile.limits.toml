@@ -27,3 +27,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 43.848 x 85.320 um, from 60% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 3742
