@@ -26,19 +26,56 @@ def pins(lef):
     return found
 
 
+def tracks(def_path):
+    grids = {}
+    with open(def_path) as file:
+        for line in file:
+            found = re.match(r"TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", line)
+            if found:
+                axis, start, count, step, layer = found.groups()
+                grids.setdefault((layer, axis), (int(start), int(count), int(step)))
+            elif line.startswith("COMPONENTS"):
+                break
+    units = 1000
+    with open(def_path) as file:
+        for line in file:
+            found = re.match(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+                break
+    if not grids:
+        sys.exit(f"pin_order: no TRACKS in {def_path}")
+    return grids, units
+
+
+# a pin on a west or east edge stands on a horizontal track (Y grid), one on a north or south edge on a
+# vertical track (X grid)
+def track_of(grids, units, side, layer, x, y):
+    axis = "Y" if side in ("west", "east") else "X"
+    if (layer, axis) not in grids:
+        sys.exit(f"pin_order: no {axis} tracks on {layer}")
+    start, count, step = grids[(layer, axis)]
+    offset = round((y if axis == "Y" else x) * units) - start
+    if offset % step or not 0 <= offset // step < count:
+        sys.exit(f"pin_order: a pin on {layer} at ({x:.3f}, {y:.3f}) is off the {axis} tracks")
+    return offset // step
+
+
 def main():
-    lef, out = sys.argv[1:3]
+    lef, def_path, out = sys.argv[1:4]
     rows = pins(lef)
+    grids, units = tracks(def_path)
     # west and east edges from south to north, north and south edges from west to east
     order = {"west": 0, "north": 1, "east": 2, "south": 3}
     rows.sort(key=lambda r: (order[r[0]], r[4] if r[0] in ("west", "east") else r[3]))
     with open(out, "w") as file:
-        file.write(f"# pin order of {lef}, written by flow/pin_order.py\n")
-        file.write("side,position,pin,layer,x_um,y_um\n")
+        file.write(f"# pin order of {lef}, written by flow/pin_order.py; track counts from the first track of the layer in {def_path}\n")
+        file.write("side,position,pin,layer,track,x_um,y_um\n")
         position = {}
         for side, name, layer, x, y in rows:
             position[side] = position.get(side, 0) + 1
-            file.write(f"{side},{position[side]},{name},{layer},{x:.3f},{y:.3f}\n")
+            track = track_of(grids, units, side, layer, x, y)
+            file.write(f"{side},{position[side]},{name},{layer},{track},{x:.3f},{y:.3f}\n")
 
 
 if __name__ == "__main__":
