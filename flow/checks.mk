@@ -2,6 +2,8 @@ ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS_DIR := build/checks
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OPTIONS ?=
 CHECKS := four_state slvt_share pin_offset flat_timing scan_shift
 SIGNOFF_LEVELS := gemm_tile gemm
 CLEAN_DIRS += $(CHECKS_DIR)
@@ -26,7 +28,11 @@ FLAT_TILE_SPEF ?= build/gemm_tile/6_final.spef
 TILE_GOAL := $(if $(shell grep -s '^tile-final:' flow/tile.mk),tile-final,tile-place)
 TOP_GOAL := $(if $(shell grep -s '^top-final:' flow/top.mk),top-final,top-place)
 
-.PHONY: checks signoff $(addprefix check-,$(CHECKS))
+.PHONY: checks signoff cell-count $(addprefix check-,$(CHECKS))
+
+# placed cells of both levels by kind, and of the whole engine with its eight tiles
+cell-count: build/gemm_tile/6_final.def build/gemm/6_final.def
+	@python3 flow/cell_count.py $^
 
 check-four_state:
 	@mkdir -p $(CHECKS_DIR)/four_state
@@ -91,7 +97,9 @@ signoff:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TOP_GOAL)
 	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/signoff.failed
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(CHECK_THREADS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
 	done
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory checks || echo checks >> $(CHECKS_DIR)/signoff.failed
+	python3 flow/cell_count.py build/gemm_tile/6_final.def build/gemm/6_final.def > $(CHECKS_DIR)/cells.txt \
+	  && cat $(CHECKS_DIR)/cells.txt || echo cell-count >> $(CHECKS_DIR)/signoff.failed
 	@if [ -s $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: failed in $$(cat $(CHECKS_DIR)/signoff.failed | xargs)"; exit 1; fi
