@@ -1,80 +1,435 @@
 Integration notes
 =================
 
-These notes are for the chip's integration of the engine. The engine is delivered
-as a hard macro with its GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, extraction and constraints of both modes, and the tile abstract with its
-pin order. ``make handoff`` builds them all from the finished layouts into
-``build/handoff``. The memories have abstracts and typical timing only, so the
-GDS holds no layout inside them and every figure that rests on them is an
-estimate.
+The engine ``gemm`` is a hard macro of 348.192 x 244.620 um in ASAP7. Its eight
+``gemm_tile`` blocks stand in a 2 x 4 array at the southeast corner, and its 14
+SRAM macros and the top's own logic fill an L along the north and west edges. The
+datapath runs on ``clk`` at 1.125 GHz and the register ring on ``ring_clk`` at
+100 MHz. These notes give what the chip needs to place, route, supply, clock,
+reset and test the macro from its hand-off views.
+
+Every figure here comes from the layouts built at commit ``a08266d`` and from the
+hand-off views of that build. Figures marked "views" were read from those views.
+The others were measured by the whole sign-off run on the same layouts and by the
+project's own checks, both recorded in the run record "Top sign-off" (run
+``top-signoff-2``), or for the tile alone by the run in the run record "Tile
+sign-off", which judged the same tile layout.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views from the finished layouts of both levels into
+``build/handoff``.
+
+==============================  ==================================================================
+file                            contents and use
+==============================  ==================================================================
+``gemm.gds``                    the layout of the macro, with the kit's cells of all three
+                                flavours and the finished tile merged in, for the chip's GDS
+                                merge. The 14 memory cells are empty.
+``gemm.lef``                    the abstract for the chip's floorplan and router: outline,
+                                signal and supply pins, obstructions
+``gemm_slow.lib``               timing at SS, 0.63 V, 100 C
+``gemm_typical.lib``            timing at TT, 0.70 V, 25 C
+``gemm_fast.lib``               timing at FF, 0.77 V, 0 C
+``gemm.v``                      the gate netlist of the top, with fill and tap cells. The tiles
+                                and memories are instances of their cells, and no netlist of the
+                                tile is included.
+``gemm.spef``                   the extracted parasitics of the top's nets (the kit has one RC
+                                set)
+``gemm_func.sdc``               the constraints of the functional mode
+``gemm_shift.sdc``              the constraints of the scan shift mode
+``gemm_scan_chains.txt``        every scan chain with its input, output, length and polarity
+``gemm_tile.lef``               the tile's abstract
+``gemm_tile_slow.lib``          the tile's timing at SS, and likewise ``gemm_tile_typical.lib``
+                                at TT and ``gemm_tile_fast.lib`` at FF
+``gemm_pin_order.csv``          the macro's pins in order along each edge
+``gemm_tile_pin_order.csv``     the tile's pins in order along each edge
+==============================  ==================================================================
+
+Each Liberty view is written by a run of its own, with only that corner's
+libraries loaded, because with several corners loaded every view would take the
+slow clock-to-output. The views are written from the extracted layout under the
+functional constraints, without their driving cells, so the chip's own drivers and
+loads apply at the ports.
+
+A pin order file has one row a pin with the columns ``side`` (the edge),
+``position`` (the rank along the edge, south to north on the west and east edges,
+west to east on the north and south edges), ``pin``, ``layer``, and ``x_um`` and
+``y_um`` (the pin's centre). At both levels every pin stands on a routing track of
+its layer, so its track number along the edge is (coordinate - 0.012 um) / 0.048 um
+on M4 and M5 alike (views).
+
+Both SDC files source a Tcl file of the sign-off installation
+(``/opt/signoff/sdc.tcl``). Its procedure ``at_mean_arrival`` anchors the port
+delays at the register whose clock arrival is nearest the mean, at each corner,
+once ``clock_tree_built`` is set, and at the ideal clock before that. A timer
+without that file cannot read the constraints as they are.
 
 Outline and pins
 ----------------
 
-The macro is a rectangle of 348.2 x 244.6 um. Operand stream pins lie on the north
-edge; result stream, ring, reset, ``scan_en`` and scan input pins on the west
-edge; scan output pins on the east edge. Signal pins are on M4 (east and west
-edges) and M5 (north edge).
+The outline is a rectangle of 348.192 x 244.620 um with its origin at the
+southwest corner (views). The 587 signal pins are rectangles of 0.084 x 0.024 um on
+M4 on the west and east edges and 0.024 x 0.084 um on M5 on the north edge, each
+touching the edge. The south edge has no pin. Positions below are pin centres,
+measured from the south edge along the west and east edges and from the west edge
+along the north edge (views). The pins of each stream stand 0.096 um (two tracks)
+apart, and the order of every pin is in ``gemm_pin_order.csv``.
 
-Routing and supply
-------------------
+========================  ========================================================  =====  =====  ==================
+interface                 pins                                                      edge   layer  position (um)
+========================  ========================================================  =====  =====  ==================
+operand stream            ``op_tdata[127:0]``, bit 0 westmost                       north  M5     26.604 to 38.796
+operand stream            ``op_tvalid``, ``op_tlast``, ``op_tready``                north  M5     38.892 to 39.084
+operand stream            ``op_tdata[255:128]``                                     north  M5     39.180 to 51.372
+result stream             ``res_tready``, ``res_tvalid``, ``res_tlast``             west   M4     45.036 to 45.228
+result stream             ``res_tdata[255:0]``, bit 0 southmost                     west   M4     45.324 to 69.804
+ring                      ``ring_out_data[15:0]``                                   west   M4     12.492 to 15.660
+ring                      ``ring_in_data[15:0]``, ``ring_in_valid``,                west   M4     16.332 to 17.964
+                          ``ring_out_valid``
+scan inputs               ``ring_scan_in[2:0]``, ``scan_in[11:3]``, ``scan_en``     west   M4     116.076 to 117.228
+scan inputs               ``scan_in[2:0]``                                          west   M4     125.772 to 125.964
+scan outputs, tile row 1  ``scan_out[7:4]``, ``ring_scan_out[1]``                   east   M4     16.140 to 88.668
+scan outputs, tile row 0  ``scan_out[3:0]``, ``ring_scan_out[0]``                   east   M4     109.644 to 182.172
+scan outputs, the top     ``scan_out[11:8]``, ``ring_scan_out[2]``                  east   M4     186.060 to 186.444
+clocks and resets         ``clk``, ``rst_n``                                        north  M5     140.844, 140.940
+clocks and resets         ``ring_clk``, ``ring_rst_n``                              west   M4     16.140, 16.236
+========================  ========================================================  =====  =====  ==================
 
-The engine routes signals on M1 to M7. One third of the M7 tracks over the block
-is kept free for the chip's buses, in eleven bands of routing blockage that run
-east to west; a chip bus may use those tracks. M8 and M9 carry the engine's supply
-straps, and its supply pins (VDD, VSS) are on M9. The chip's grid must reach those
-pins; the engine's own static drop is held to 2.0% of the supply, and a tile's to
-1.0%, so that 3% is left to the engine as a whole.
+Each scan output of a tile row leaves the east edge on the track of the tile pin
+that drives it, so its outputs are spread over the height of that row.
 
-Clocks and resets
------------------
+Routing layers and blockages
+----------------------------
 
-``clk`` runs at 1.125 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. Both
-enter at the pins named in the interface and have their trees inside the macro.
-Port budgets count from the mean clock arrival at the engine's registers: an
-operand input may arrive 445 ps after that edge, a result output is valid 355 ps
-before the next, and ring ports have 4 ns each way. In the finished layout the
-mean clock arrival at the top's registers is 367 ps at SS, and the insertion at
-the tile flops, measured flat, is at most 398 ps, against a limit of 595 ps
-(run record "Top sign-off").
+Inside its outline the macro uses every metal layer from M1 to M9.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and synchronized inside. They must be
-held for at least 48 ``clk`` cycles and 16 ``ring_clk`` cycles, and each domain may
-be reset alone, as the interface describes.
+=========  =====================================================================
+layers     use inside the macro
+=========  =====================================================================
+M1, M2     cell pins and supply rails, signal wires on M2
+M3 to M6   signal wires, supply straps on M5 and M6, the tiles (M1 to M6 only)
+M7         signal wires and supply via stacks, all outside the bands
+M8         supply straps, 1.6 um wide, running east to west
+M9         supply straps, 1.6 um wide, running north to south, which are the
+           supply pins
+=========  =====================================================================
 
-Modes
------
+The sign-off run found no signal net above M7 and no supply net above M9 (run
+record "Top sign-off").
 
-Two modes are constrained: ``func`` (``scan_en`` = 0, both clocks at speed) and
-``shift`` (``scan_en`` = 1, both clocks at 10 ns). The constraints of each mode and
-level are in ``constraints/``. In ``shift`` the twelve ``clk`` chains and three
-``ring_clk`` chains are reached through ``scan_in``, ``scan_out``,
-``ring_scan_in`` and ``ring_scan_out``; chains 0 to 3 run through tile row 0, 4 to
-7 through tile row 1 and 8 to 11 through the top. The chains are stitched after
-synthesis, so their lengths and polarities are given with the netlist
-(``gemm_scan_chains.txt``). In the finished layout they are:
+One third of the M7 tracks over the macro are kept free for the chip's buses. The
+floorplan places eleven M7 routing blockages, each 10.560 um wide and the full
+height of the macro, one in the middle of every 31.616 um period. M7 is vertical,
+with tracks at x = 0.016 + 0.064 n um, so each band holds 165 tracks, and the bands
+hold 1,815 of the 5,441 M7 tracks (33.4%). In the routed layout of the same build
+no M7 wire or via of the macro lies in a band, and the nearest supply stack stands
+0.3 um outside one. M8 supply straps cross over the bands, and no M9 strap stands
+above them.
 
-==================================  ==========================  ======  =========
-inputs                              through                     flops   polarity
-==================================  ==========================  ======  =========
-``scan_in[0]``, ``scan_in[4]``      tile rows 0 and 1           3,296   same
-``scan_in[1]``, ``scan_in[5]``      tile rows 0 and 1           2,328   same
-``scan_in[2]``, ``scan_in[6]``      tile rows 0 and 1           2,512   same
-``scan_in[3]``, ``scan_in[7]``      tile rows 0 and 1           3,120   same
-``scan_in[8]``, ``[9]``, ``[11]``   the top's own registers     3,517   inverted
-``scan_in[10]``                     the top's own registers     3,516   same
-``ring_scan_in[0]``, ``[1]``        tile rows 0 and 1           200     same
-``ring_scan_in[2]``                 the top's own registers     72      same
-==================================  ==========================  ======  =========
+====  ==============  ==============  ============
+band  x from (um)     x to (um)       M7 tracks n
+====  ==============  ==============  ============
+0     10.480          21.040          164 to 328
+1     42.096          52.656          658 to 822
+2     73.712          84.272          1152 to 1316
+3     105.328         115.888         1646 to 1810
+4     136.944         147.504         2140 to 2304
+5     168.560         179.120         2634 to 2798
+6     200.176         210.736         3128 to 3292
+7     231.792         242.352         3622 to 3786
+8     263.408         273.968         4116 to 4280
+9     295.024         305.584         4610 to 4774
+10    326.640         337.200         5104 to 5268
+====  ==============  ==============  ============
 
-A chain holds registers of one clock only and has no lockup latch. ``scan_en``
-reaches every scan register through a buffer tree inside the macro.
+Note that ``gemm.lef`` does not show the bands. Its obstructions cover the whole
+outline on every layer from M1 to M9 (views), because the abstract is written with
+every layer that the macro uses blocked whole. A chip router that reads the LEF as
+it is will not route in the bands. Before routing the chip, the M7 obstruction must
+be replaced by the twelve full-height rectangles between the bands (x from 0 to
+10.480, from 21.040 to 42.096, and so on, up to 337.200 to 348.192 um).
+
+Supply
+------
+
+The supply pins are the M9 straps of the macro's grid. Every strap is 1.6 um wide
+and runs north to south from y = 0.531 to 244.089 um. Six straps stand in each space
+between two bands and three east of the last band, alternating VDD and VSS 3.771 um
+apart, and the pattern repeats every 31.616 um (views):
+
+====  ======  ===================================================================
+net   straps  centres (um)
+====  ======  ===================================================================
+VDD   32      22.140, 29.682 and 37.225, plus multiples of 31.616 within the die
+              (the last two at 338.300 and 345.842)
+VSS   31      25.911, 33.454 and 40.996, plus multiples of 31.616 within the die
+              (the last at 342.071)
+====  ======  ===================================================================
+
+No strap stands west of the first band. The LEF also lists 14 narrow VDD shapes
+(0.040 um wide at x = 245.296 um) and 12 narrow VSS shapes (0.050 um wide at
+x = 343.931 um) as pin shapes. The chip's grid should join the 1.6 um straps only.
+
+Inside, the M9 straps feed M8 straps and stacks down to the M6 straps, which reach
+the cells' rails through M5, the memories through M5 straps of their own, and the
+tiles through their M6 supply pins.
+
+The engine's limit of 3% static drop on each rail is shared between its levels,
+with 1.0% inside a tile and 2.0% in the top, each measured with the supply pins of its
+level held at the ideal supply. Since the drops of the two levels add, the
+engine's worst drop is at most their sum. The drop that the chip's own grid adds
+before the M9 pins is not part of these figures.
+
+=====  ======  ==================  ==================  ========================================  =================
+level  limit   VDD                 VSS                 worst place                               run record
+=====  ======  ==================  ==================  ========================================  =================
+top    2.0%    1.24% (8.69 mV)     1.41% (9.85 mV)     sum memory ``u_recombiner.u_sum[5]`` at   "Top sign-off"
+                                                       (109.904, 14.496) um
+tile   1.0%    0.30% (2.08 mV)     0.47% (3.30 mV)     clock buffers near (30.6, 42.5) um in     "Tile sign-off"
+                                                       the tile
+=====  ======  ==================  ==================  ========================================  =================
+
+The top's analysis holds every M9 pin shape at the ideal supply over its whole
+length and counts each tile at the 6.77 mW of its own run. The chip's grid must
+therefore join every strap of both nets along its length (for example with straps
+on the Pad layer crossing them at the chip's pitch), because a strap fed at one end
+only adds drop that these figures do not contain. The memories' currents are
+estimates, so both drop figures are estimates too.
+
+Clocks
+------
+
+=========  ======  =========  =========  ============================================
+clock      pin     ``func``   ``shift``  notes
+=========  ======  =========  =========  ============================================
+clk        north   889 ps     10 ns      datapath, memories, the tiles' ``clk``
+ring_clk   west    10 ns      10 ns      register ring, asynchronous to ``clk``
+=========  ======  =========  =========  ============================================
+
+Both clocks are constrained with 27 ps of setup and 8 ps of hold uncertainty and
+5% OCV on cells and nets. Each clock has its own tree inside the macro. The
+insertion from the clock pin to the registers, measured by sign-off as the mean
+arrival at the top's registers with the pins driven by BUFx2_ASAP7_75t_R, is
+(run record "Top sign-off"):
+
+=================================================  ========  ========  ========
+figure                                             SS        TT        FF
+=================================================  ========  ========  ========
+``clk``, mean arrival at the top's registers       367.5 ps  277.4 ps  226.5 ps
+``ring_clk``, mean arrival at the top's registers  341.2 ps  262.7 ps  217.6 ps
+=================================================  ========  ========  ========
+
+At SS the skew among the top's registers is 25.4 ps, and the port registers lie
+within 7.8 ps (``clk``) and 3.8 ps (``ring_clk``) of the mean. Timed flat with the
+tiles' netlists, the latest arrival at any of the 22,512 tile flops is 398.0 ps
+and the skew over all 36,615 sinks of ``clk`` is 82.9 ps (run record "Top
+sign-off", project's checks).
+
+The Liberty views carry the trees inside their arcs. Every arc counts from the edge
+at the clock pin, so clock-to-output includes the insertion, and at an input the
+insertion lowers setup (below zero on the operand stream) and raises hold. The
+``clk`` and ``ring_clk`` pins also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, the shortest and longest insertion inside the macro,
+which the chip's clock tree builder can use to balance the pin. The chip's timing
+must not add a clock latency of its own for the macro on top of the views. Read at
+40 ps on the clock and on the data and at 5 fF of load, the binding values are
+(views):
+
+===========================================  ================  ================  ================
+arc                                          SS                TT                FF
+===========================================  ================  ================  ================
+``clk`` clock tree path, min to max          289.6 to 384.8    219.0 to 294.0    177.4 to 242.6
+``ring_clk`` clock tree path, min to max     309.4 to 332.0    241.7 to 262.4    201.8 to 221.4
+operand inputs, worst setup / hold           -80.5 / 234.7     -90.6 / 191.1     -89.5 / 169.3
+``res_tready``, setup / hold                 70.9 / 261.7      34.0 / 203.2      23.5 / 168.9
+result outputs, clock to output              492.7 to 605.1    361.5 to 434.1    285.4 to 336.3
+``op_tready``, clock to output               542.6 to 570.2    398.9 to 414.6    313.7 to 324.8
+ring inputs, worst setup / hold              -87.2 / 218.6     -93.0 / 183.7     -90.6 / 160.7
+ring outputs, clock to output                452.7 to 612.1    338.8 to 443.2    271.7 to 346.1
+===========================================  ================  ================  ================
+
+Values are in ps. Operand inputs are ``op_tdata``, ``op_tvalid`` and ``op_tlast``,
+result outputs ``res_tdata``, ``res_tvalid`` and ``res_tlast``. A clock-to-output
+range runs from the earliest early arc to the latest late arc over the pins.
+
+Because the registers stand about 370 ps (``clk``) and 340 ps (``ring_clk``)
+behind the clock pins at SS, the chip's tree must reach each pin that much ahead of
+the chip registers that exchange data with the engine. If a pin is balanced with
+those registers instead, the input hold arcs (up to 262 ps at SS) fail.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the engine's registers. The
+maximum input delay is the latest time after that edge at which an input may
+change, and the maximum output delay is the time before the next edge by which the
+chip needs an output. A minimum delay of 0 means that an input may change, and an
+output will change, as early as that edge. Every budget below is met in the
+sign-off run (run record "Top sign-off").
+
+=====================================  =====  ========  ==============  ==============
+ports                                  mode   clock     input delay,    output delay,
+                                                        max / min (ps)  max / min (ps)
+=====================================  =====  ========  ==============  ==============
+operand stream (``op_*``)              func   clk       445 / 0         445 / 0
+result stream (``res_*``)              func   clk       355 / 0         355 / 0
+``scan_in``, ``scan_out``              func   clk       445 / 0         445 / 0
+``scan_in``, ``scan_out``              shift  clk       4,000 / 0       4,000 / 0
+both streams                           shift  clk       4,000 / 0       4,000 / 0
+``ring_in_*``, ``ring_out_*``          both   ring_clk  4,000 / 0       4,000 / 0
+``ring_scan_in``, ``ring_scan_out``    both   ring_clk  4,000 / 0       4,000 / 0
+=====================================  =====  ========  ==============  ==============
+
+Of the 889 ps of ``clk``, the operand stream thus leaves 889 - 445 - 27 = 417 ps
+to the engine between pin and register, and the result stream 889 - 355 - 27 =
+507 ps. The constraints drive every input from BUFx2_ASAP7_75t_R and load every
+output with 5 fF.
+
+``rst_n`` and ``ring_rst_n`` have no budget. Their wires to the synchronizers are
+bounded to 889 ps inside the macro and have no hold check, so they may change at
+any time. ``scan_en`` is held by case analysis (0 in ``func``, 1 in ``shift``) and
+is not timed.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized by
+two flops inside and then resets its domain synchronously, one tile hop a cycle.
+
+==============  ======================  ============================================
+reset           minimum length          clears
+==============  ======================  ============================================
+``rst_n``       48 ``clk`` cycles       every ``clk`` register: load, split,
+                                        products, drain, sums, rounding, output,
+                                        sticky status and the ``clk`` side of each
+                                        clear
+``ring_rst_n``  16 ``ring_clk`` cycles  every ``ring_clk`` register: the ring
+                                        nodes, ENABLE (to 1), CONFIG, flits in
+                                        flight and the ring side of each clear
+==============  ======================  ============================================
+
+The lengths count cycles of running clocks. The length of ``rst_n`` includes three
+``ring_clk`` cycles in which the status synchronizers see the cleared status, and
+that of ``ring_rst_n`` includes the ``clk`` synchronizers of the enables, so both
+clocks must run while either reset is held.
+
+Either domain may be reset alone while the other runs (Boonville-GEMM interface,
+section Resets):
+
+- After ``rst_n`` alone, the tile in progress and the operands received are
+  discarded, and the next beat accepted starts a new tile. The ring keeps its
+  registers and goes on answering, and STATUS reads 0 once the synchronizers have
+  seen the reset.
+- After ``ring_rst_n`` alone, the packets in flight are lost, the enables return to
+  1 and CONFIG to 0, and the ``clk`` side takes them at the next result tile. The
+  tile in progress completes with the settings it started with.
+- While a reset is held, ``op_tready`` is low and ring flits are dropped.
+- The first operand beat may be sent in the first cycle in which ``op_tready`` is
+  high, within eight ``clk`` cycles after ``rst_n`` rises.
+- The first ring packet may start in the ``ring_clk`` cycle after the one in which
+  ``ring_rst_n`` rises, so that its header is sampled at the second rising edge
+  after the rise. STATUS reads its reset value from five ``ring_clk`` cycles after
+  the rise.
+
+The bench runs ``reset_core``, ``reset_ring`` and ``reset_min`` passed in the
+sign-off run (run record "Top sign-off").
+
+Modes and scan chains
+---------------------
+
+=====  ===========  ==================================  ====================================
+mode   ``scan_en``  clocks                              use
+=====  ===========  ==================================  ====================================
+func   0            ``clk`` 889 ps, ``ring_clk`` 10 ns  operation, and capture of a test
+shift  1            both 10 ns                          shifting the scan chains
+=====  ===========  ==================================  ====================================
+
+The scan chains are stitched in the layout flow and given with it (views,
+``gemm_scan_chains.txt``). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and
+ring chain n from ``ring_scan_in[n]`` to ``ring_scan_out[n]``. A chain of a tile
+row runs west to east through its four tiles.
+
+=============================================  ============  =================  ======  =========
+chain inputs                                   clock         through            flops   polarity
+=============================================  ============  =================  ======  =========
+``scan_in[0]``, ``scan_in[4]``                 ``clk``       tile rows 0 and 1  3,296   same
+``scan_in[1]``, ``scan_in[5]``                 ``clk``       tile rows 0 and 1  2,328   same
+``scan_in[2]``, ``scan_in[6]``                 ``clk``       tile rows 0 and 1  2,512   same
+``scan_in[3]``, ``scan_in[7]``                 ``clk``       tile rows 0 and 1  3,120   same
+``scan_in[8]``, ``[9]``, ``[11]``              ``clk``       the top            3,517   inverted
+``scan_in[10]``                                ``clk``       the top            3,516   same
+``ring_scan_in[0]``, ``ring_scan_in[1]``       ``ring_clk``  tile rows 0 and 1  200     same
+``ring_scan_in[2]``                            ``ring_clk``  the top            72      same
+=============================================  ============  =================  ======  =========
+
+The 15 chains hold 37,051 flops. An inverted chain delivers at its output the
+complement of the bit shifted in at its input. Every chain holds registers of one
+clock only, shifts on the rising edge and has no lockup latch, so the ``clk``
+chains shift on ``clk`` and the ``ring_clk`` chains on ``ring_clk``, both at up to
+100 MHz. ``scan_en`` reaches every scan register through a buffer tree inside the
+macro, and its slowest transition at a scan register is 292 ps at SS (run record
+"Top sign-off").
+
+In ``shift`` the worst setup slack is +597.4 ps at SS and the worst hold slack
++10.9 ps at FF (run record "Top sign-off"). The scan shift simulation of the
+finished netlists passed 64 bits through each of the 15 chains with the polarity
+above (run record "Top sign-off", project's checks). After ``shift`` the state of
+every register is undefined, and both resets must be applied at their minimum
+lengths before the engine is used.
 
 Tile abstract
 -------------
 
-``gemm_tile`` is 43.848 x 85.320 um. Its pins lie on the edges that the
-specification lists, with every east pin on the track and layer of its west
-partner (M4) and every south pin on those of its north partner (M5), so abutting
-nets cross each channel straight. Its supply pins are on M6.
+``gemm_tile`` is 43.848 x 85.320 um (views). Its signal pins are on M4 on the west
+and east edges and on M5 on the north and south edges, and every east pin stands
+on the track of its west partner and every south pin on that of its north partner.
+``clk`` and ``ring_clk`` enter on the north edge at x = 22.092 and 21.564 um. The
+supply pins are 16 VDD and 16 VSS straps on M6, 0.288 um wide, 5.4 um apart and
+running from x = 0.540 to 43.308 um. The LEF obstructs the whole outline on M1 to
+M6. The mean insertion at the tile's registers is 181 ps at SS (run record "Tile
+sign-off"), and the tile's Liberty views carry it as the top's views do. In the
+tile's views ``scan_en_out`` has no arc, although it follows ``scan_en_in``
+through buffers.
+
+Estimates and what was not checked
+----------------------------------
+
+The memories are black boxes with one typical timing view and no layout. The
+following figures rest on them and are estimates:
+
+- the timing of every path that touches a memory at SS and FF, where the typical
+  view stands under a 10% derate, and with it the slow and fast Liberty views of
+  the macro,
+- the power of the memories, and with it the total of 171.7 mW at TT on the
+  bench's sustained workload, of which 154.7 mW lie in the memories and tiles
+  (run record "Top sign-off"),
+- the static drop of both rails.
+
+The following were not checked, or only in part:
+
+- The GDS holds no layout inside the memories. DRC and LVS took them as their LEF
+  pins. The kit has no LVS deck, so LVS traced the metal and vias to the cells'
+  pins and extracted no device, and at the top it traced the tiles to their pins
+  only.
+- Each DRC run judges one fifth of the die's 875 windows. Two draws passed, and
+  markers in the deck's rules that stock blocks also break were not judged, among
+  them three M9 spacing markers at the narrow VDD shapes (run record "Top
+  sign-off").
+- Equivalence of the netlist with the RTL was proved with ``scan_en`` = 0 only.
+- The top was timed with the tiles' Liberty views. Paths inside a tile are judged
+  by the tile's run and by the flat check of the seams.
+- The Liberty views were not compared with timing of the netlist and SPEF. Their
+  writer leaves out the constraints' exceptions that name ``-to`` or
+  ``-through`` (the crossings between the clocks), so an arc across the domains
+  may be tighter than the layout needs. No view is written for ``shift``.
+- The time ``scan_en`` takes to settle after a change was not measured.
+- The hand-off holds no netlist or SPEF of the tile, so gate-level simulation or
+  flat timing of the whole engine needs the tile's views from the project's build.
+- The M7 bands are missing from the LEF, as described under routing.
+
+Spare cells
+-----------
+
+This section describes the spare cells of the macro.
