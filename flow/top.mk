@@ -126,6 +126,16 @@ $(TOP_BUILD)/views.stamp: top-stamps $(TOP_VIEWS_INPUTS)
 $(TOP_BUILD)/gemm_slow.lib $(TOP_BUILD)/gemm_typical.lib $(TOP_BUILD)/gemm_fast.lib &: $(TOP_BUILD)/views.stamp
 	$(foreach corner,slow typical fast,CORNER=$(corner) $(call top_late_run,views_$(corner),flow/top_views.tcl) &&) true
 
+# constraints of both modes for the hand-off, with the port budgets resolved on the finished layout
+TOP_SDC_INPUTS := flow/top_sdc.tcl flow/top_liberty.tcl constraints/gemm_shift.sdc $(TOP_LATE_COMMON) \
+  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+
+$(TOP_BUILD)/sdc.stamp: top-stamps $(TOP_SDC_INPUTS)
+	@$(call top_late_stamp,$@,$(TOP_SDC_INPUTS))
+
+$(TOP_BUILD)/gemm_func.sdc $(TOP_BUILD)/gemm_shift.sdc &: $(TOP_BUILD)/sdc.stamp
+	$(foreach mode,func shift,MODE=$(mode) OUT=$(TOP_BUILD)/gemm_$(mode).sdc $(call top_late_run,sdc_$(mode),flow/top_sdc.tcl) &&) true
+
 doc/images/gemm_routed.png: $(TOP_BUILD)/6_final.def flow/top_routed_image.tcl
 	mkdir -p doc/images
 	$(top_settings) TOP_DEF=$(TOP_BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash \

@@ -118,3 +118,40 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $results/gemm.lef
+
+# free M7 bands in the abstract
+# the abstract closes every layer in use over the whole die, so its M7 obstruction is cut into the pieces
+# between the bands that the floorplan kept free for the chip's buses
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+if {![llength $bands]} {
+  error "no M7 band found among the floorplan's obstructions"
+}
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set pieces {}
+set left [$die xMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band band_left band_right
+  lappend pieces [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double($band_left) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set left $band_right
+}
+lappend pieces [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set file [open $results/gemm.lef]
+set lef [read $file]
+close $file
+if {![regexp -indices {\n    LAYER M7 ;\n     RECT [^\n]*;\n} $lef found]} {
+  error "the abstract has no single M7 obstruction to cut into bands"
+}
+set lef [string replace $lef [lindex $found 0] [lindex $found 1] "\n    LAYER M7 ;\n[join $pieces \n]\n"]
+set file [open $results/gemm.lef w]
+puts -nonewline $file $lef
+close $file
+puts "abstract: M7 closed in [llength $pieces] pieces around [llength $bands] free bands"
