@@ -125,19 +125,22 @@ foreach {name first second direction} $seams {
 # clock arrival at every sink of clk, SS
 # The skew takes each sink midway between its early and late arrival, as the port budgets do, and the
 # insertion takes the late arrival. The memories are clocked early by design, and they count as sinks.
-set sinks [all_registers -clock_pins -rise_clock clk -edge_triggered]
+# A register of clk that is not reached by its rising edge has no arrival to read, and fails the check.
+set sinks [all_registers -clock_pins -clock clk]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
   if {[get_property $pin is_clock]} {
     lappend sinks $pin
   }
 }
 set arrivals {}
+set unread {}
 set insertion 0
 set tile_sinks 0
 foreach pin $sinks {
   set name [get_full_name $pin]
   with_output_to_variable text [list report_arrival -scene slow $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\(clk \^\) r (-?\d+\.?\d*):(-?\d+\.?\d*)} $text -> early late]} {
+    lappend unread $name
     continue
   }
   lappend arrivals [expr {($early + $late) / 2}]
@@ -145,6 +148,11 @@ foreach pin $sinks {
     set insertion [expr {max($insertion, $late)}]
     incr tile_sinks
   }
+}
+puts "flat_timing: clk sinks found [llength $sinks], read [llength $arrivals]"
+if {[llength $unread]} {
+  puts "flat_timing: [llength $unread] clk sinks have no rising clk arrival at SS, the first [lindex $unread 0]"
+  set failed 1
 }
 if {![llength $arrivals] || !$tile_sinks} {
   puts "flat_timing: FAIL, no clock arrival at the sinks of clk"
