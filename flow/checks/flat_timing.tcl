@@ -1,3 +1,4 @@
+set start [clock seconds]
 set skew_limit 100
 set insertion_limit 595
 
@@ -28,97 +29,130 @@ foreach {corner suffix} {slow SS fast FF} {
     read_liberty -corner $corner $lib
   }
 }
-
-# both levels linked flat, each tile with its own parasitics
 read_verilog [dict get $views TILE_NETLIST]
 read_verilog [dict get $views TOP_NETLIST]
-link_design gemm
-read_spef [dict get $views TOP_SPEF]
-set tiles {}
-foreach cell [get_cells u_tile_*] {
-  if {[regexp {^u_tile_(\d)_(\d)$} [get_full_name $cell] -> row column]} {
-    dict set tiles $row,$column [get_full_name $cell]
-    read_spef -path [get_full_name $cell] [dict get $views TILE_SPEF]
-  }
-}
-if {[dict size $tiles] != 8} {
-  puts "flat_timing: FAIL, [dict size $tiles] tile instances instead of 8"
-  exit 1
-}
-read_sdc constraints/gemm_func.sdc
-set_propagated_clock [all_clocks]
 
-# seams
-# each seam is judged on the paths that cross it in either direction, setup at SS and hold at FF
-proc worst_slack {from to delay corner} {
+proc worst_path {delay corner args} {
   set worst ""
-  foreach path [find_timing_paths -from $from -to $to -path_delay $delay -scenes $corner -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+  foreach path [find_timing_paths {*}$args -path_delay $delay -scenes $corner -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
     }
   }
   return $worst
 }
 
-set top_cells [get_cells -filter "ref_name != gemm_tile" *]
-set seams {}
-for {set row 0} {$row < 2} {incr row} {
-  for {set column 0} {$column < 4} {incr column} {
-    set here [dict get $tiles $row,$column]
-    if {$column < 3} {
-      lappend seams "tile ($row,$column) and ($row,[expr {$column + 1}])" $here [dict get $tiles $row,[expr {$column + 1}]] both
-    }
-    if {$row == 0} {
-      lappend seams "tile (0,$column) and (1,$column)" $here [dict get $tiles 1,$column] both
-      lappend seams "feeders into tile (0,$column)" top $here in
-    }
-  }
+proc path_ends {path} {
+  return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
-lappend seams "feeders into tile (1,0)" top [dict get $tiles 1,0] in
-lappend seams "tile (0,0) into the top" [dict get $tiles 0,0] top out
-lappend seams "tile (1,0) into the top" [dict get $tiles 1,0] top out
 
+# modes
+# Each mode links the design again, which deletes the constraints and parasitics of the mode before, so
+# no clock, case value or port delay of one mode reaches the other. func is timed last, so that the
+# clock arrivals below are taken in it.
 set failed 0
 set worst_setup ""
 set worst_hold ""
-foreach {name first second direction} $seams {
-  set cells {}
-  foreach instance [list $first $second] {
-    lappend cells [expr {$instance eq "top" ? $top_cells : [get_cells $instance/*]}]
+foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/gemm_func.sdc} {
+  link_design gemm
+  if {[llength [all_clocks]]} {
+    puts "flat_timing: FAIL, clocks of the previous mode remain after linking for $mode"
+    exit 1
   }
-  lassign $cells first_cells second_cells
-  set pairs [list $first_cells $second_cells]
-  if {$direction eq "both"} {
-    lappend pairs $second_cells $first_cells
+
+  # parasitics, each tile with its own
+  read_spef [dict get $views TOP_SPEF]
+  set tiles {}
+  foreach cell [get_cells u_tile_*] {
+    if {[regexp {^u_tile_(\d)_(\d)$} [get_full_name $cell] -> row column]} {
+      dict set tiles $row,$column [get_full_name $cell]
+      read_spef -path [get_full_name $cell] [dict get $views TILE_SPEF]
+    }
   }
-  set slacks {}
-  foreach {delay corner} {max slow min fast} {
-    set worst ""
-    foreach {from to} $pairs {
-      set slack [worst_slack $from $to $delay $corner]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
+  if {[dict size $tiles] != 8} {
+    puts "flat_timing: FAIL, [dict size $tiles] tile instances instead of 8"
+    exit 1
+  }
+
+  # constraints
+  # The port delays count from the mean clock arrival at the registers, which the constraints take from
+  # the propagated tree only once the tree is declared built. They are read after the parasitics, as
+  # sign-off reads them, so that the mean is that of the extracted layout.
+  set ::clock_tree_built 1
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
+
+  # seams
+  # each seam is judged on the paths that cross it in either direction, setup at SS and hold at FF
+  set top_cells [get_cells -filter "ref_name != gemm_tile" *]
+  set seams {}
+  for {set row 0} {$row < 2} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+      set here [dict get $tiles $row,$column]
+      if {$column < 3} {
+        lappend seams "tile ($row,$column) and ($row,[expr {$column + 1}])" $here [dict get $tiles $row,[expr {$column + 1}]] both
+      }
+      if {$row == 0} {
+        lappend seams "tile (0,$column) and (1,$column)" $here [dict get $tiles 1,$column] both
+        lappend seams "feeders into tile (0,$column)" top $here in
       }
     }
-    lappend slacks $worst
   }
-  lassign $slacks setup hold
-  if {$setup eq "" || $hold eq ""} {
-    puts [format "flat_timing: seam %-30s no timed path" $name]
-    set failed 1
-    continue
+  lappend seams "feeders into tile (1,0)" top [dict get $tiles 1,0] in
+  lappend seams "tile (0,0) into the top" [dict get $tiles 0,0] top out
+  lappend seams "tile (1,0) into the top" [dict get $tiles 1,0] top out
+
+  foreach {name first second direction} $seams {
+    set cells {}
+    foreach instance [list $first $second] {
+      lappend cells [expr {$instance eq "top" ? $top_cells : [get_cells $instance/*]}]
+    }
+    lassign $cells first_cells second_cells
+    set pairs [list $first_cells $second_cells]
+    if {$direction eq "both"} {
+      lappend pairs $second_cells $first_cells
+    }
+    set slacks {}
+    foreach {delay corner} {max slow min fast} {
+      set worst ""
+      foreach {from to} $pairs {
+        set path [worst_path $delay $corner -from $from -to $to]
+        if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+          set worst [get_property $path slack]
+        }
+      }
+      lappend slacks $worst
+    }
+    lassign $slacks setup hold
+    if {$setup eq "" || $hold eq ""} {
+      puts [format "flat_timing: %-5s seam %-30s no timed path" $mode $name]
+      set failed 1
+      continue
+    }
+    set verdict [expr {$setup < 0 || $hold < 0 ? "fails" : "meets"}]
+    puts [format "flat_timing: %-5s seam %-30s setup %8.1f ps (SS), hold %7.1f ps (FF), %s" $mode $name $setup $hold $verdict]
+    if {$verdict eq "fails"} {
+      set failed 1
+    }
+    if {$worst_setup eq "" || $setup < $worst_setup} {
+      set worst_setup $setup
+    }
+    if {$worst_hold eq "" || $hold < $worst_hold} {
+      set worst_hold $hold
+    }
   }
-  set verdict [expr {$setup < 0 || $hold < 0 ? "fails" : "meets"}]
-  puts [format "flat_timing: seam %-30s setup %8.1f ps (SS), hold %7.1f ps (FF), %s" $name $setup $hold $verdict]
-  if {$verdict eq "fails"} {
-    set failed 1
-  }
-  if {$worst_setup eq "" || $setup < $worst_setup} {
-    set worst_setup $setup
-  }
-  if {$worst_hold eq "" || $hold < $worst_hold} {
-    set worst_hold $hold
+
+  # whole design
+  # every timed path of the flat design, reported but not judged, since sign-off judges each level
+  foreach {check delay corner} {setup max slow hold min fast} {
+    set path [worst_path $delay $corner]
+    if {$path eq ""} {
+      puts "flat_timing: $mode whole design has no timed $check path"
+      set failed 1
+      continue
+    }
+    puts [format "flat_timing: %-5s whole design %-5s %8.1f ps (%s), %s" $mode $check \
+      [get_property $path slack] [dict get {slow SS fast FF} $corner] [path_ends $path]]
   }
 }
 
@@ -165,10 +199,7 @@ if {$skew > $skew_limit || $insertion > $insertion_limit} {
   set failed 1
 }
 
-# whole design, for reference
-report_worst_slack -max
-report_worst_slack -min
-
+puts "flat_timing: both modes timed in [expr {[clock seconds] - $start}] s"
 if {$worst_setup eq ""} {
   set worst_setup NaN
   set worst_hold NaN
