@@ -130,3 +130,14 @@ The record of each run that decided something is linked in the last column.
      - 64,985
      - 9,845
      - `top sign-off <top_signoff.rst>`_
+   * - flat-timing-1
+     - both, flat
+     - flat timing check, func and shift, PASS
+     - +20.4 (func)
+     - 0
+     - +11.7
+     -
+     -
+     -
+     -
+     - `flat timing in both modes <flat_timing.rst>`_
