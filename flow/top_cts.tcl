@@ -91,6 +91,225 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains along the tree
+# Two consecutive flops of a chain on different branches of the tree see the early and late derates
+# part on every cell below the branch point, and at FF most such shift paths missed hold. Each of the
+# top's own chains keeps its flops, ends and length, and is stitched again in the order of its tree:
+# the branches of a node west to east, and the flops of a leaf nearest first, so that a chain leaves
+# each leaf once and then mostly for a sibling leaf.
+proc chain_loads {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      lappend found $pin
+    } elseif {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend ::chain_buffers $inst
+      set found [concat $found [chain_loads [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc output_behind {net} {
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      return $port
+    }
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set port [output_behind [[$inst findITerm Y] getNet]]
+      if {$port ne ""} {
+        return $port
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[$net getBTermCount] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set path [linsert $path 0 [$driver getName]]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $path
+}
+
+proc nearest_first {members} {
+  set order {}
+  while {[llength $members]} {
+    lassign $::position x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order [lindex $member 3]
+    set ::position [lrange $member 1 2]
+  }
+  return $order
+}
+
+# members are {clock_path x y flop}; flops driven straight from the node form a branch of their own
+proc tree_order {members depth} {
+  set branches {}
+  foreach member $members {
+    dict lappend branches [lindex $member 0 $depth] $member
+  }
+  set order {}
+  while {[dict size $branches]} {
+    lassign $::position x y
+    set best_distance Inf
+    dict for {node group} $branches {
+      foreach member $group {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best $node
+          set best_distance $distance
+        }
+      }
+    }
+    set group [dict get $branches $best]
+    dict unset branches $best
+    if {$best eq ""} {
+      lappend order {*}[nearest_first $group]
+    } else {
+      lappend order {*}[tree_order $group [expr {$depth + 1}]]
+    }
+  }
+  return $order
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc walk_chain {port} {
+  set loads [chain_loads [$port getNet]]
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set head [[lindex $loads 0] getNet]
+  set flops {}
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    lappend flops $inst
+    set loads [chain_loads [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $loads] > 1} {
+    error "the chain from [$port getName] forks after [llength $flops] flops"
+  }
+  set tail ""
+  foreach pin [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [output_behind [[$inst findITerm Y] getNet]]
+      if {$output ne "" && [string match *scan_out* [$output getName]]} {
+        set tail $pin
+        set scan_out [$output getName]
+      }
+    }
+  }
+  if {$tail eq ""} {
+    error "the chain from [$port getName] reaches no scan output"
+  }
+  list $head $flops $tail $scan_out
+}
+
+set chain_buffers {}
+set restitched {}
+foreach port [$block getBTerms] {
+  if {![string match *scan_in* [$port getName]]} continue
+  set chain [walk_chain $port]
+  if {![llength $chain]} continue
+  lassign $chain head flops tail scan_out
+  set members [lmap inst $flops {
+    lassign [centre_of [$inst getBBox]] x y
+    list [clock_path $inst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst
+  }]
+  lassign [centre_of [$port getBBox]] x y
+  set position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set order [tree_order $members 0]
+  if {[regexp {(^|\.)meta(\$|$)} [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  if {[lsort $order] ne [lsort $flops]} {
+    error "the chain from [$port getName] lost flops in its new order"
+  }
+
+  set previous $head
+  foreach inst $order {
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  dict set restitched [$port getName] [list $scan_out [llength $flops] [leaf_changes $flops] [leaf_changes $order]]
+}
+
+# buffers of the old hops that now drive nothing
+set removed 0
+set pending [lsort -unique $chain_buffers]
+while {1} {
+  set idle {}
+  foreach inst $pending {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([$net getBTermCount] == 0 && [llength [$net getITerms]] == 1)} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  set pending [lmap inst $pending {
+    if {$inst in $idle} continue
+    set inst
+  }]
+}
+
+# each chain is walked again from its input
+dict for {scan_in entry} $restitched {
+  lassign $entry scan_out length before after
+  lassign [walk_chain [$block findBTerm $scan_in]] head flops tail reached
+  if {[llength $flops] != $length || $reached ne $scan_out} {
+    error "the chain from $scan_in now holds [llength $flops] flops to $reached, not $length to $scan_out"
+  }
+  note "chain $scan_in to $scan_out: $length flops, leaf changes $before before, $after along the tree"
+}
+note "buffers of old chain hops removed: $removed"
+estimate_parasitics -placement
+
 # memory clocks on the register tree
 # every memory input has a 50 ps hold check, so each memory is clocked about 60 ps ahead of the mean
 # arrival at the registers that write and read it; a memory clock pin loads 25 fF, so each memory gets a
@@ -284,6 +503,61 @@ foreach inst [$block getInsts] {
   }
 }
 note "cells added by repair_timing: [expr {[llength [$block getInsts]] - $cells_before}], hold buffers $hold_cells"
+
+# hold buffers by the paths they serve
+# a buffer counts for the first of these classes that one of its sinks, found through buffers, falls in
+proc sinks_behind {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [concat $found [sinks_behind [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc source_ahead {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $driver
+}
+
+set hold_classes {"memory inputs" "scan hops in the top" "scan hops to or from a tile" "functional paths"}
+set hold_counts [dict create {*}[concat {*}[lmap class $hold_classes { list $class 0 }]]]
+foreach inst [$block getInsts] {
+  if {[dict exists $names_before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+  set source [source_ahead [[$inst findITerm A] getNet]]
+  set from_tile [expr {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq "gemm_tile"
+    && [string match *scan_out* [[$source getMTerm] getName]]}]
+  set class 3
+  foreach sink [sinks_behind [[$inst findITerm Y] getNet]] {
+    set master [[$sink getInst] getMaster]
+    set pin [[$sink getMTerm] getName]
+    if {[$master isBlock] && [$master getName] ne "gemm_tile"} {
+      set found 0
+    } elseif {$from_tile || ([$master getName] eq "gemm_tile" && [string match *scan_in* $pin])} {
+      set found 2
+    } elseif {$pin eq "SI"} {
+      set found 1
+    } else {
+      set found 3
+    }
+    set class [expr {min($class, $found)}]
+  }
+  if {$from_tile} {
+    set class [expr {min($class, 2)}]
+  }
+  dict incr hold_counts [lindex $hold_classes $class]
+}
+dict for {class count} $hold_counts {
+  note "hold buffers on $class: $count"
+}
 
 # feeds of the tile clock pins as placed
 foreach tile $tiles {
