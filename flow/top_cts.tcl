@@ -315,6 +315,8 @@ estimate_parasitics -placement
 # arrival at the registers that write and read it; a memory clock pin loads 25 fF, so each memory gets a
 # driver of its own, whose input joins the clock path of the memory's nearest register at the first
 # ungated net up that path that is early enough, which keeps the branch short
+# The lead cannot grow much, since the memories count as sinks of the skew across the hierarchy: 80 ps
+# took that skew to 108 ps against its limit of 100 ps.
 set memory_lead 60
 set memory_driver BUFx12f_ASAP7_75t_L
 set ungated [dict create $clock_net 1]
@@ -437,12 +439,24 @@ dict for {memory entry} $memory_drivers {
     set arrival [clock_arrival [lindex $clock_pins 0]]
     if {$arrival + $step > $target + 10} break
     set name "[string map {\\ {} [ _ ] {} . _} [$memory getName]]_clock_line"
-    set cell [insert_buffer -buffer_cell $line_buffer -load_pins [list [pin_of $head]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]
-    set head [[sta::sta_to_db_inst $cell] findITerm A]
-    lappend line_cells [sta::sta_to_db_inst $cell]
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $line_buffer -load_pins [list [pin_of $head]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]]
     estimate_parasitics -placement
     set step [expr {[clock_arrival [lindex $clock_pins 0]] - $arrival}]
+
+    # a buffer that lands the clock more than 10 ps past its target comes out again, since a late memory
+    # clock eats the lead that its input hold checks need
+    if {$arrival + $step > $target + 10} {
+      set output [[$cell findITerm Y] getNet]
+      $head disconnect
+      $head connect [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    set head [$cell findITerm A]
+    lappend line_cells $cell
   }
 }
 detailed_placement
