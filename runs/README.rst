@@ -130,3 +130,14 @@ The record of each run that decided something is linked in the last column.
      - 64,985
      - 9,845
      - `top sign-off <top_signoff.rst>`_
+   * - top-hold-1
+     - gemm
+     - GDS, ECO, chains along the tree (``85cb57e``)
+     - +6.6
+     - 0
+     - +10.4
+     - none (global)
+     - 0
+     - 62,741
+     - 9,669
+     - `top hold buffers <top_hold.rst>`_
