@@ -76,10 +76,11 @@ it. Bench runs are named as in the bench's README.
        balanced to their registers about 2,220 inputs need hold buffers.
      - Macro clock pins are taken off the macro tree and clocked about 60 ps
        ahead of their registers.
-     - run record "Top clock tree, routing and first whole sign-off": each
-       memory is clocked 41 to 73 ps ahead of the mean of its registers at SS,
-       and repair after the tree adds 2,318 hold buffers at FF (1,299 before the
-       top's scan chains were stitched); hold is met at every corner in sign-off
+     - run records "Top clock tree, routing and first whole sign-off" (each
+       memory is clocked 41 to 73 ps ahead of the mean of its registers at SS)
+       and "Top hold buffers" (20 of the 1,160 hold buffers after the tree and
+       134 of the 2,298 in the finished top serve memory inputs). Hold is met
+       at every corner in sign-off.
    * - R9
      - low
      - The B hop between tile rows is 108 um, not 60 um, and the drain and scan
