@@ -94,9 +94,9 @@ estimate_parasitics -placement
 # scan chains along the tree
 # Two consecutive flops of a chain on different branches of the tree see the early and late derates
 # part on every cell below the branch point, and at FF most such shift paths missed hold. Each of the
-# top's own chains keeps its flops, ends and length, and is stitched again in the order of its tree:
-# the branches of a node west to east, and the flops of a leaf nearest first, so that a chain leaves
-# each leaf once and then mostly for a sibling leaf.
+# top's own chains keeps its flops, ends and length, and is stitched again in the order of its tree,
+# the nearest branch of a node first and the flops of a leaf nearest first, so that a chain leaves each
+# leaf once and then mostly for a sibling leaf.
 proc chain_loads {net} {
   set found {}
   foreach pin [$net getITerms] {
