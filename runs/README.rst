@@ -141,3 +141,14 @@ The record of each run that decided something is linked in the last column.
      -
      -
      - `flat timing in both modes <flat_timing.rst>`_
+   * - top-hold-1
+     - gemm
+     - GDS, ECO, chains along the tree (``85cb57e``)
+     - +6.6
+     - 0
+     - +10.4
+     - none (global)
+     - 0
+     - 62,741
+     - 9,669
+     - `top hold buffers <top_hold.rst>`_
