@@ -3,6 +3,7 @@ SYNTH_DIR := build/synth
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_SDC := constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc
 FLOW_COMMON := flow/common.tcl /opt/signoff/sdc.tcl
+SPARE_SCRIPTS := flow/spares.tcl flow/spare_cells.tcl
 CLEAN_DIRS += $(SYNTH_DIR) $(TILE_DIR)
 
 # stage commands
@@ -60,10 +61,11 @@ $(TILE_DIR)/stamps/2_1_floorplan: $(SYNTH_DIR)/gemm_tile.v flow/tile_floorplan.t
 $(TILE_DIR)/stamps/2_2_scan: $(TILE_DIR)/2_1_floorplan.odb flow/tile_scan.tcl $(FLOW_COMMON) $(TILE_SDC) FORCE
 	$(call content_stamp,$(TILE_SCAN))
 
-$(TILE_DIR)/stamps/3_place: $(TILE_DIR)/2_2_scan.odb flow/tile_place.tcl $(FLOW_COMMON) $(TILE_SDC) FORCE
+$(TILE_DIR)/stamps/3_place: $(TILE_DIR)/2_2_scan.odb flow/tile_place.tcl $(SPARE_SCRIPTS) $(FLOW_COMMON) $(TILE_SDC) FORCE
 	$(call content_stamp,$(TILE_PLACE))
 
-$(TILE_DIR)/stamps/checks: $(TILE_DIR)/3_place.odb $(TILE_DIR)/2_1_floorplan.odb flow/tile_checks.tcl $(FLOW_COMMON) $(TILE_SDC) FORCE
+$(TILE_DIR)/stamps/checks: $(TILE_DIR)/3_place.odb $(TILE_DIR)/2_1_floorplan.odb flow/tile_checks.tcl flow/spare_cells.tcl \
+  $(FLOW_COMMON) $(TILE_SDC) FORCE
 	$(call content_stamp,$(TILE_CHECKS))
 
 $(TILE_DIR)/stamps/equivalence: $(TILE_DIR)/3_place.v $(SYNTH_DIR)/gemm_tile.v $(RTL) tools/drop_ports.tcl tools/equivalence.yaml FORCE
@@ -84,7 +86,8 @@ $(TILE_DIR)/stamps/6_finish: $(TILE_DIR)/$(TILE_ROUTED).odb flow/tile_finish.tcl
 $(TILE_DIR)/stamps/6_stream: $(TILE_DIR)/6_final.odb tools/stream.tcl flow/common.tcl FORCE
 	$(call content_stamp,$(TILE_STREAM))
 
-$(TILE_DIR)/stamps/final_checks: $(TILE_DIR)/6_final.odb $(TILE_DIR)/2_1_floorplan.odb flow/tile_checks.tcl $(FLOW_COMMON) $(TILE_SDC) FORCE
+$(TILE_DIR)/stamps/final_checks: $(TILE_DIR)/6_final.odb $(TILE_DIR)/2_1_floorplan.odb flow/tile_checks.tcl flow/spare_cells.tcl \
+  $(FLOW_COMMON) $(TILE_SDC) FORCE
 	$(call content_stamp,$(TILE_FINAL_CHECKS))
 
 $(TILE_DIR)/stamps/final_equivalence: $(TILE_DIR)/6_final.v $(SYNTH_DIR)/gemm_tile.v $(RTL) tools/drop_ports.tcl tools/equivalence.yaml FORCE

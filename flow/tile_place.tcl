@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.75
+source flow/spares.tcl
 
 # clock domain of a flop, through the clock gates and buffers ahead of it
 proc clock_port {inst} {
@@ -122,6 +123,7 @@ with_output_to_variable results {
   report_tns -min -digits 1
   report_design_area
 }
+append results "[spare_line [spare_census $block]]\n"
 puts $results
 set report [open $::env(RESULTS)/3_place.results.txt w]
 puts $report $results

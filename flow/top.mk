@@ -24,8 +24,8 @@ TOP_FLOORPLAN_INPUTS := flow/top_floorplan.tcl flow/common.tcl flow/top_lef.tcl 
   flow/top_pins.tcl flow/top_blockages.tcl flow/top_pdn.tcl constraints/gemm_func.sdc /opt/signoff/sdc.tcl \
   $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB)
 TOP_SCAN_INPUTS := flow/top_scan.tcl $(TOP_BUILD)/1_floorplan.odb
-TOP_PLACE_INPUTS := flow/top_place.tcl flow/common.tcl flow/top_liberty.tcl constraints/gemm_func.sdc \
-  /opt/signoff/sdc.tcl $(TILE_LIB) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/2_scan.odb
+TOP_PLACE_INPUTS := flow/top_place.tcl flow/spares.tcl flow/spare_cells.tcl flow/common.tcl flow/top_liberty.tcl \
+  constraints/gemm_func.sdc /opt/signoff/sdc.tcl $(TILE_LIB) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/2_scan.odb
 
 .PHONY: top-floorplan top-scan top-place top-checks top-image top-stamps
 

@@ -45,6 +45,7 @@ puts "seam nets kept unbuffered: $seams"
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60
+source flow/spares.tcl
 
 # clock domain of a flop, through the clock gates and buffers ahead of it
 proc clock_port {inst} {
@@ -237,6 +238,7 @@ report_design_area
 set vt_counts {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[spare_cell $inst]} continue
   set master [[$inst getMaster] getName]
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
     dict incr vt_counts $flavour
