@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spare_cells.tcl
 read_libraries
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS)/3_place.odb"}]
 source $::env(RESULTS)/2_1_floorplan.figures.tcl
@@ -24,9 +25,15 @@ if {abs($core_area - $start_core_area) > 0.01} {
   fault [format "core of %.2f um2 differs from the floorplan's %.2f um2" $core_area $start_core_area]
 }
 set placed_area 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[spare_cell $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set placed_area [expr {$placed_area + $area}]
+  }
 }
 
 # pin sides
@@ -231,6 +238,25 @@ if {[llength $loose]} {
   fault "[llength $loose] scan flops on no chain, such as [lindex $loose 0]"
 }
 
+# spare cells
+# every group is whole, tied and open and under dont_touch
+set census [spare_census $block]
+if {[dict get $census groups] == 0} {
+  fault "no spare cells"
+}
+foreach text [dict get $census faults] {
+  fault $text
+}
+if {[dict get $census loose]} {
+  fault "[dict get $census loose] spare cells without dont_touch"
+}
+set function_cells 0
+foreach inst [$block getInsts] {
+  if {![spare_cell $inst] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    incr function_cells
+  }
+}
+
 # shift mode constraints
 # the stages time the functional mode; the shift mode's constraints are held to the same rules here
 if {[catch { read_constraints constraints/gemm_tile_shift.sdc } message]} {
@@ -243,7 +269,11 @@ if {[catch { read_constraints constraints/gemm_tile_shift.sdc } message]} {
 }
 
 # result
-puts [format "start utilization %.3f, placed %.3f of a %.2f um2 core" $start [expr {$placed_area / $core_area}] $core_area]
+puts [format "start utilization %.3f, placed %.3f of a %.2f um2 core and spare cells %.3f" $start \
+  [expr {$placed_area / $core_area}] $core_area [expr {$spare_area / $core_area}]]
+puts [format "spare cells: %d groups, %d gates (%.2f%% of %d cells) and %d tie cells, largest register distance %.1f um" \
+  [dict get $census groups] [dict get $census gates] [expr {100.0 * [dict get $census gates] / $function_cells}] \
+  $function_cells [dict get $census ties] [dict get $census reach]]
 puts "$pairs partner pins on one track; chains: [join $chains {, }]"
 if {[llength $faults]} {
   puts "TILE CHECKS FAIL"

@@ -1,4 +1,5 @@
 source flow/top_lef.tcl
+source flow/spare_cells.tcl
 read_def $::env(TOP_DEF)
 
 set block [ord::get_db_block]
@@ -388,6 +389,23 @@ if {[llength $loose]} {
 }
 judge "scan chains of the top" [expr {![llength $chain_faults]}] \
   [join [concat [list [join $lengths {, }]] $chain_faults] {; }]
+
+# spare cells
+# Every group is whole, tied and open, and the count stands apart from the top's own cells. The DEF
+# carries no dont_touch, which the placement stage sets on every spare as it makes it.
+set census [spare_census $block]
+set own_cells 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {![spare_cell $inst] && ![[$inst getMaster] isBlock] && $type ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    incr own_cells
+  }
+}
+judge "spare cells" [expr {[dict get $census groups] > 0 && ![llength [dict get $census faults]]}] \
+  [format "%d groups, %d gates (%.2f%% of %d own cells) and %d tie cells, largest register distance %.1f um%s" \
+    [dict get $census groups] [dict get $census gates] [expr {100.0 * [dict get $census gates] / max(1, $own_cells)}] \
+    $own_cells [dict get $census ties] [dict get $census reach] \
+    [expr {[llength [dict get $census faults]] ? "; [join [lrange [dict get $census faults] 0 4] {; }]" : ""}]]
 
 puts "$passed passed, [llength $faults] failed"
 if {[llength $faults]} {
