@@ -42,6 +42,14 @@ foreach inst [$block getInsts] {
 source flow/top_seams.tcl
 hold_seams $block
 global_route -start_incremental
+
+# scan enable tree
+# Both modes hold scan_en constant, so no repair sees the slew on its tree, which sign-off judges all
+# the same. The case is lifted while slew and load are repaired on the extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
