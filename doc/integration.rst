@@ -78,3 +78,51 @@ Tile abstract
 specification lists, with every east pin on the track and layer of its west
 partner (M4) and every south pin on those of its north partner (M5), so abutting
 nets cross each channel straight. Its supply pins are on M6.
+
+Spare cells
+-----------
+
+Both levels carry spare gates for metal-only ECOs, in identical groups that stand
+side by side in one row. Every group holds these cells, all RVT:
+
+=====  =======================  =====
+kind   cell                     count
+=====  =======================  =====
+nand2  ``NAND2x1_ASAP7_75t_R``  2
+nor2   ``NOR2x1_ASAP7_75t_R``   2
+inv    ``INVx1_ASAP7_75t_R``    2
+buf    ``BUFx2_ASAP7_75t_R``    1
+ao21   ``AO21x1_ASAP7_75t_R``   1
+oa21   ``OA21x2_ASAP7_75t_R``   1
+tie    ``TIELOx1_ASAP7_75t_R``  1
+=====  =======================  =====
+
+The groups are placed after global placement on a regular grid over the rows where
+standard cells may stand, one group in each grid cell that has room for it, at the
+free place nearest the cell's centre. Memories, tiles, blockages and the channels
+between tiles hold none. In the finished layouts (run record "Spare cells"):
+
+=========  ====================  ======  =====  =====================  ==================
+level      grid pitch            groups  gates  share of own cells     farthest register
+=========  ====================  ======  =====  =====================  ==================
+gemm_tile  14.256 x 14.040 um    18      162    0.95% of 17,049        13.8 um
+gemm       27.540 x 27.540 um    75      675    1.04% of 64,957        27.3 um
+=========  ====================  ======  =====  =====================  ==================
+
+The distance to the farthest register is taken from its centre to the centre of
+its nearest group, along x plus y. With its eight tiles the engine holds 1,971
+spare gates.
+
+A gate is named ``spare_<group>_<kind>_<n>`` (``spare_12_nand2_1``), the group's
+tie cell ``spare_<group>_tie`` and its tie net ``spare_<group>_low``. Groups are
+numbered row by row from the southwest cell of the grid. Every input of a group is
+on its tie net and every output is open. The gates, tie cells and tie nets are
+dont_touch, so that no repair sizes, buffers or removes them. The database will
+not rewire a pin of a dont_touch cell or net, so an ECO clears dont_touch on the
+spare it takes and on that group's tie net first, and sets it again on the tie net
+afterwards. The placement reports and the floorplan checks count the spares apart
+from the function's cells, and the SLVT share leaves them out.
+
+There are no spare flip-flops. A register needs a clock from the tree and a place
+on a scan chain, which a metal-only change cannot give it, and a flip-flop under
+dont_touch stops the clock tree builder.

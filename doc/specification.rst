@@ -380,6 +380,21 @@ space between two bands and carry the supply pins, and the stacks from M6 to M9,
 those onto the tiles' M6 supply pins among them, stand outside the bands. The
 top's share of the static drop is 2.0% of the supply, and the tile's 1.0%.
 
+Both levels carry spare gates for metal-only changes. They stand in identical
+groups of nine RVT gates (two NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AO21x1
+and one OA21x2) beside one TIELOx1, which ties every input of its group low, and
+their outputs are open. The groups are placed after global placement on a grid
+over the rows where standard cells may stand, one group in every grid cell that
+has room for it. The tile's grid divides its core into 3 x 6 cells of 14.256 x
+14.04 um and holds 18 groups. The top's grid has a pitch of 27.54 um, and 75 of
+its cells have room for a group in the west leg, the north strip and the east
+margin, never over a memory, a tile, a blockage or a channel between tiles. That
+makes 162 spare gates in the tile and 675 in the top, about 1% of each level's
+own cells. No register of the finished tile lies farther than 13.8 um from a
+group, and none of the finished top farther than 27.3 um, measured as the sum of
+the distances along x and y (run record "Spare cells"). There are no spare
+flip-flops.
+
 
 RTL freeze
 ----------
