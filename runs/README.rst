@@ -130,3 +130,36 @@ The record of each run that decided something is linked in the last column.
      - 64,985
      - 9,845
      - `top sign-off <top_signoff.rst>`_
+   * - tile-spares-1
+     - gemm_tile
+     - GDS with spare cells, partial sign-off (``08f0a8a``)
+     - +31.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 17,229 (180 spare)
+     - 2,582
+     - `spare cells <spare_cells.rst>`_
+   * - top-spares-1
+     - gemm
+     - GDS with spare cells, partial sign-off, FAIL on scan enable slew (``99873f8``)
+     - +5.4
+     - 0
+     - +13.7
+     -
+     - 0
+     - 65,685 (750 spare)
+     - 9,930
+     - `spare cells <spare_cells.rst>`_
+   * - top-spares-2
+     - gemm
+     - GDS with spare cells, partial sign-off (``08f0a8a``)
+     - +5.4
+     - 0
+     - +13.7
+     -
+     - 0
+     - 65,707 (750 spare)
+     - 9,932
+     - `spare cells <spare_cells.rst>`_
