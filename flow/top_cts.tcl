@@ -62,11 +62,23 @@ foreach iterm $memory_pins {
 }
 note "memory clock pins taken off the tree: [llength $memory_pins]"
 
+# row channel opened for the clock feeds alone
+# the fence over the channel between the tile rows goes while the feeds are placed, which then stay
+# fixed, and comes back, so no tree, repair or hold buffer is legalized into the channel
+set fence [$block findRegion row_channel]
+if {$fence eq "NULL"} {
+  error "no fence row_channel over the channel between the tile rows"
+}
+set fence_box [lindex [$fence getBoundaries] 0]
+set fence_box [list [$fence_box xMin] [$fence_box yMin] [$fence_box xMax] [$fence_box yMax]]
+odb::dbRegion_destroy $fence
+
 # tile clock feeds
 # every tile clock pin gets a buffer of its own just north of it, row 0 in the strip above the array and
 # row 1 in the 8 um channel between the rows, so no tree wire runs down the column channels, which hold
 # no rows
 set feed_cell BUFx6f_ASAP7_75t_L
+set feeds {}
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gemm_tile"} {
@@ -81,8 +93,17 @@ foreach tile $tiles {
     set name [$tile getName]_${pin}_feed
     insert_buffer -buffer_cell $feed_cell -load_pins [list [pin_of $iterm]] -location $location \
       -buffer_name $name -net_name $name
+    lappend feeds $iterm
   }
 }
+detailed_placement
+foreach iterm $feeds {
+  [[[$iterm getNet] getFirstOutput] getInst] setPlacementStatus FIRM
+}
+set fence [odb::dbRegion_create $block row_channel]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence {*}$fence_box
+odb::dbGroup_create $fence row_channel
 
 # clock tree
 # LVT buffers keep the insertion delay to the tile pins within 300 ps
@@ -96,7 +117,8 @@ estimate_parasitics -placement
 # part on every cell below the branch point, and at FF most such shift paths missed hold. Each of the
 # top's own chains keeps its flops, ends and length, and is stitched again in the order of its tree,
 # the nearest branch of a node first and the flops of a leaf nearest first, so that a chain leaves each
-# leaf once and then mostly for a sibling leaf.
+# leaf once and then mostly for a sibling leaf. The order is taken from the scan output backwards, so
+# the chain ends at the flop nearest its output port, whose wire has the port's budget in func.
 proc chain_loads {net} {
   set found {}
   foreach pin [$net getITerms] {
@@ -250,9 +272,9 @@ foreach port [$block getBTerms] {
     lassign [centre_of [$inst getBBox]] x y
     list [clock_path $inst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst
   }]
-  lassign [centre_of [$port getBBox]] x y
+  lassign [centre_of [[$block findBTerm $scan_out] getBBox]] x y
   set position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set order [tree_order $members 0]
+  set order [lreverse [tree_order $members 0]]
   if {[regexp {(^|\.)meta(\$|$)} [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }

@@ -210,6 +210,21 @@ foreach chain $own_chains {
 }
 close $chain_report
 
+# row channel closed to repair
+# The channel between the tile rows keeps its rows for the clock feeds of tile row 1 under a soft
+# blockage, which only global placement heeds, so the buffers that repair puts on a long net across the
+# array would be legalized into it. A fence with no members over the same area keeps every movable cell
+# out until the clock tree stage takes it away.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set fence [odb::dbRegion_create $block row_channel]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbGroup_create $fence row_channel
+  }
+}
+
 # repair
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
