@@ -33,14 +33,16 @@ file                            contents and use
 ``gemm_typical.lib``            timing at TT, 0.70 V, 25 C
 ``gemm_fast.lib``               timing at FF, 0.77 V, 0 C
 ``gemm.v``                      the gate netlist of the top, with fill and tap cells. The tiles
-                                and memories are instances of their cells, and no netlist of the
-                                tile is included.
-``gemm.spef``                   the extracted parasitics of the top's nets (the kit has one RC
-                                set)
+                                and memories are instances of their cells.
+``gemm_slow.spef``              the extracted parasitics of the top's nets for SS, and likewise
+                                ``gemm_typical.spef`` for TT and ``gemm_fast.spef`` for FF
 ``gemm_func.sdc``               the constraints of the functional mode
 ``gemm_shift.sdc``              the constraints of the scan shift mode
 ``gemm_scan_chains.txt``        every scan chain with its input, output, length and polarity
 ``gemm_tile.lef``               the tile's abstract
+``gemm_tile.v``                 the gate netlist of the tile, for gate-level simulation and flat
+                                timing of the whole engine
+``gemm_tile_slow.spef``         the tile's extracted parasitics for SS, and likewise for TT and FF
 ``gemm_tile_slow.lib``          the tile's timing at SS, and likewise ``gemm_tile_typical.lib``
                                 at TT and ``gemm_tile_fast.lib`` at FF
 ``gemm_pin_order.csv``          the macro's pins in order along each edge
@@ -53,18 +55,23 @@ slow clock-to-output. The views are written from the extracted layout under the
 functional constraints, without their driving cells, so the chip's own drivers and
 loads apply at the ports.
 
+The kit has one set of extraction rules, which sign-off applies at every corner, so
+the three SPEF files of a level hold the same extraction.
+
 A pin order file has one row a pin with the columns ``side`` (the edge),
 ``position`` (the rank along the edge, south to north on the west and east edges,
-west to east on the north and south edges), ``pin``, ``layer``, and ``x_um`` and
-``y_um`` (the pin's centre). At both levels every pin stands on a routing track of
-its layer, so its track number along the edge is (coordinate - 0.012 um) / 0.048 um
-on M4 and M5 alike (views).
+west to east on the north and south edges), ``pin``, ``layer``, ``track`` and
+``x_um`` and ``y_um`` (the pin's centre). Every pin stands on a routing track of its
+layer, and ``track`` counts the tracks of that layer across the edge from the first
+one of the level's grid, which lies at 0.012 um on M4 and M5, 0.048 um apart. The
+script that writes the file stops on a pin off its tracks.
 
-Both SDC files source a Tcl file of the sign-off installation
-(``/opt/signoff/sdc.tcl``). Its procedure ``at_mean_arrival`` anchors the port
-delays at the register whose clock arrival is nearest the mean, at each corner,
-once ``clock_tree_built`` is set, and at the ideal clock before that. A timer
-without that file cannot read the constraints as they are.
+The project's constraints count the port delays from the mean clock arrival at
+the port registers, which a procedure of the sign-off installation finds on the
+built tree. The hand-off SDC files are those constraints as read on the finished
+layout, written out again with plain values: each port delay names, with
+``-reference_pin``, the clock pin of the register whose arrival is nearest the
+mean, so any timer that reads the netlist and its parasitics can read them.
 
 Outline and pins
 ----------------
@@ -144,12 +151,10 @@ band  x from (um)     x to (um)       M7 tracks n
 10    326.640         337.200         5104 to 5268
 ====  ==============  ==============  ============
 
-Note that ``gemm.lef`` does not show the bands. Its obstructions cover the whole
-outline on every layer from M1 to M9 (views), because the abstract is written with
-every layer that the macro uses blocked whole. A chip router that reads the LEF as
-it is will not route in the bands. Before routing the chip, the M7 obstruction must
-be replaced by the twelve full-height rectangles between the bands (x from 0 to
-10.480, from 21.040 to 42.096, and so on, up to 337.200 to 348.192 um).
+The abstract ``gemm.lef`` obstructs the whole outline on every layer that the
+macro uses but M7, where its obstruction is the twelve full-height rectangles
+between the bands (x from 0 to 10.480, from 21.040 to 42.096, and so on, up to
+337.200 to 348.192 um), so a chip router that reads it routes in the bands (views).
 
 Supply
 ------
@@ -425,9 +430,6 @@ The following were not checked, or only in part:
   ``-through`` (the crossings between the clocks), so an arc across the domains
   may be tighter than the layout needs. No view is written for ``shift``.
 - The time ``scan_en`` takes to settle after a change was not measured.
-- The hand-off holds no netlist or SPEF of the tile, so gate-level simulation or
-  flat timing of the whole engine needs the tile's views from the project's build.
-- The M7 bands are missing from the LEF, as described under routing.
 
 Spare cells
 -----------
