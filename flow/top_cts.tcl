@@ -275,9 +275,16 @@ foreach port [$block getBTerms] {
   lassign [centre_of [[$block findBTerm $scan_out] getBBox]] x y
   set position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set order [lreverse [tree_order $members 0]]
-  if {[regexp {(^|\.)meta(\$|$)} [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+
+  # no chain may end on the first stage of a synchronizer, and such stages stand side by side, so the
+  # last flop that is none goes to the end
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![regexp {(^|\.)meta(\$|$)} [[lindex $order $last] getName]]} break
   }
+  if {$last < 0} {
+    error "the chain from [$port getName] holds only synchronizer stages"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   if {[lsort $order] ne [lsort $flops]} {
     error "the chain from [$port getName] lost flops in its new order"
   }
@@ -326,6 +333,9 @@ dict for {scan_in entry} $restitched {
   lassign [walk_chain [$block findBTerm $scan_in]] head flops tail reached
   if {[llength $flops] != $length || $reached ne $scan_out} {
     error "the chain from $scan_in now holds [llength $flops] flops to $reached, not $length to $scan_out"
+  }
+  if {[regexp {(^|\.)meta(\$|$)} [[lindex $flops end] getName]]} {
+    error "the chain from $scan_in ends on the synchronizer stage [[lindex $flops end] getName]"
   }
   note "chain $scan_in to $scan_out: $length flops, leaf changes $before before, $after along the tree"
 }
