@@ -452,13 +452,13 @@ tie    ``TIELOx1_ASAP7_75t_R``  1
 The groups are placed after global placement on a regular grid over the rows where
 standard cells may stand, one group in each grid cell that has room for it, at the
 free place nearest the cell's centre. Memories, tiles, blockages and the channels
-between tiles hold none. In the finished layouts (run record "Spare cells"):
+between tiles hold none. In the finished layouts (run record "Clean build"):
 
 =========  ====================  ======  =====  =====================  ==================
 level      grid pitch            groups  gates  share of own cells     farthest register
 =========  ====================  ======  =====  =====================  ==================
 gemm_tile  14.256 x 14.040 um    18      162    0.95% of 17,049        13.8 um
-gemm       27.540 x 27.540 um    75      675    1.04% of 64,957        27.3 um
+gemm       27.540 x 27.540 um    75      675    1.07% of 63,283        27.4 um
 =========  ====================  ======  =====  =====================  ==================
 
 The distance to the farthest register is taken from its centre to the centre of

@@ -351,6 +351,30 @@ each splitter lane stages 16 operands of 56 bits twice and recodes four operands
 cycle (about 9,300 cells a lane); the rounder's two seven-stage lanes take about
 10,800.
 
+The planned size of each level is the measured one. Placed cells are counted
+without fill, tap, decap and spare cells, the same way at both levels
+(``make cell-count``, run record "Clean build"):
+
+==============================  ========  ========  ===============
+cells                           tile      top       engine, with
+                                                    eight tiles
+==============================  ========  ========  ===============
+from synthesis                  14,727    45,893    163,709
+port buffers                    436       555       4,043
+clock tree                      109       766       1,638
+timing and slew repair          588       13,769    18,473
+hold buffers                    1,189     2,300     11,812
+placed cells                    17,049    63,283    199,675
+==============================  ========  ========  ===============
+
+The synthesis row holds the tie cells and the buffers at the ends of the scan
+chains. The engine has about 200,000 placed cells, near the estimate of 208,000.
+The sign-off command's figure for all levels, 164,381, counts something else: the
+synthesized cells of the top's own logic and of eight tiles with buffers and tie
+cells left out (45,397 + 8 x 14,873). The placed count is higher by the cells
+that the layout adds, chiefly the top's repair buffers on the long nets of the
+west leg and the hold buffers of both levels.
+
 Floorplan
 ---------
 
@@ -391,8 +415,8 @@ its cells have room for a group in the west leg, the north strip and the east
 margin, never over a memory, a tile, a blockage or a channel between tiles. That
 makes 162 spare gates in the tile and 675 in the top, about 1% of each level's
 own cells. No register of the finished tile lies farther than 13.8 um from a
-group, and none of the finished top farther than 27.3 um, measured as the sum of
-the distances along x and y (run record "Spare cells"). There are no spare
+group, and none of the finished top farther than 27.4 um, measured as the sum of
+the distances along x and y (run record "Clean build"). There are no spare
 flip-flops.
 
 

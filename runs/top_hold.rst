@@ -182,14 +182,58 @@ shift hold      +35.8 ps    +22.2 ps    +10.9 ps
 The clocks check gave 369 ps of mean insertion at SS, 25.0 ps of skew, 8.2 ps of
 port skew (limit 44.5 ps) and 33.2 ps of clock slew at TT.
 
+Row channel and chain ends
+--------------------------
+
+The floorplan check above failed because the channel between the tile rows keeps
+its rows, under a soft blockage, for the clock feeds of tile row 1, and only
+global placement heeds a soft blockage. The placement stage now lays a fence with
+no members (an exclusive region) over the channel before repair, and the tree
+stage lifts it only while the feeds are placed, fixes the feeds and lays it again,
+so no repair, tree or hold buffer is legalized into the channel up to the finish.
+A hard blockage was tried first and failed legalization on the fixed tap cells
+that stand in the channel's rows (DPL-0033).
+
+With the fence, the chains as stitched along the tree ended wherever the tree
+order ended, and the ``func`` path from the last flop of one chain, a rounder
+register in the south of the west leg, to ``scan_out[11]`` on the east edge took
+13 buffers and 377 ps against the port's 445 ps budget, which left -3.1 ps of
+setup in the flow. The tree order is now taken from each chain's scan output
+backwards, so a chain ends at the flop nearest its output port, and the stage
+moves the last flop that is no synchronizer stage to the end. The first clean
+build showed that the ring chain could still end on a synchronizer's first stage,
+since the status synchronizers stand side by side (run record "Clean build").
+
+Final counts
+------------
+
+The counts of the clean build of commit ``a9ac666``, against those of commit
+``8f5db7d``:
+
+=============================  ===========  ===========  ===========  ===========
+class                          after tree,  after tree,  finished,    finished,
+                               8f5db7d      a9ac666      8f5db7d      a9ac666
+=============================  ===========  ===========  ===========  ===========
+memory inputs                  45           33           212          135
+scan hops in the top           987          15           2,577        63
+scan hops to or from a tile    0            0            0            0
+functional paths               1,257        958          2,021        2,102
+all                            2,289        1,006        4,810        2,300
+=============================  ===========  ===========  ===========  ===========
+
+The finished top of ``a9ac666`` has setup +14.9 ps and hold +13.4 ps in the flow's
+own report, and the channel between the tile rows holds the eight clock feeds of
+tile row 1 and no other cell. The functional class stays as explained under
+Causes.
+
 Not checked
 -----------
 
-The whole sign-off was not run on 85cb57e, so equivalence, routing, drop, DRC and
-the rest stand as last judged on a08266d. The floorplan and scan checks fail on
-the placed top, which this work did not change, as they did on 8f5db7d: five
-buffers that repair put on the wire from the ``ring_clk`` chain to
-``ring_scan_out[2]`` stand in the channel between the tile rows. The hold buffers
+The whole sign-off was not run on 85cb57e, but it was on the clean build of
+a9ac666 (run record "Clean build"). The floorplan and scan checks failed on the
+placed top of 85cb57e, as they did on 8f5db7d, with five buffers of the wire from
+the ``ring_clk`` chain to ``ring_scan_out[2]`` in the channel between the tile
+rows; the fence described above cleared that. The hold buffers
 that the route stage adds on functional paths (about 1,000 in both builds) were
 counted but their paths were not read one by one. The memories have typical
 timing only, so their paths are estimates.
