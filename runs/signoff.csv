@@ -1,29 +1,29 @@
 name,figure,value
 gemm,bench_tile_cycles,2066
-gemm,cell_area_um2,9845.42
+gemm,cell_area_um2,9780.79
 gemm,core_area_um2,84377.8
 gemm,die_area_um2,85174.7
 gemm,excepted_endpoints,32
 gemm,exceptions,14
-gemm,hold_slack_ns,0.01091
+gemm,hold_slack_ns,0.013375
 gemm,max_delays_ns,0.889
 gemm,period_ns,0.889
-gemm,power_mw,171.75
-gemm,setup_slack_ns,0.01706
-gemm,synth_cells,45467
+gemm,power_mw,171.761
+gemm,setup_slack_ns,0.016577
+gemm,synth_cells,45303
 gemm,timed_endpoints,63790
-gemm,wire_length_um,418199
+gemm,wire_length_um,432909
 gemm_tile,bench_tile_cycles,2066
-gemm_tile,cell_area_um2,2556.14
+gemm_tile,cell_area_um2,2582.42
 gemm_tile,core_area_um2,3602.78
 gemm_tile,die_area_um2,3741.11
 gemm_tile,excepted_endpoints,20
 gemm_tile,exceptions,10
-gemm_tile,hold_slack_ns,0.011027
+gemm_tile,hold_slack_ns,0.010933
 gemm_tile,max_delays_ns,10.889
 gemm_tile,period_ns,0.889
-gemm_tile,power_mw,6.76839
-gemm_tile,setup_slack_ns,0.044544
+gemm_tile,power_mw,6.76199
+gemm_tile,setup_slack_ns,0.031752
 gemm_tile,synth_cells,14880
 gemm_tile,timed_endpoints,11914
-gemm_tile,wire_length_um,69942.9
+gemm_tile,wire_length_um,69915.7
