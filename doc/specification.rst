@@ -369,11 +369,13 @@ placed cells                    17,049    63,283    199,675
 
 The synthesis row holds the tie cells and the buffers at the ends of the scan
 chains. The engine has about 200,000 placed cells, near the estimate of 208,000.
-The sign-off command's figure for all levels, 164,381, counts something else: the
+The sign-off command's figure for all levels counts something else: the
 synthesized cells of the top's own logic and of eight tiles with buffers and tie
-cells left out (45,397 + 8 x 14,873). The placed count is higher by the cells
-that the layout adds, chiefly the top's repair buffers on the long nets of the
-west leg and the hold buffers of both levels.
+cells left out, 164,213 (45,229 + 8 x 14,873) in the clean build. It read 164,381
+before the spare cells, since the top is synthesized against the tile's timing
+view and gave 45,397 cells then. The placed count is higher by the cells that the
+layout adds, chiefly the top's repair buffers on the long nets of the west leg
+and the hold buffers of both levels.
 
 Floorplan
 ---------
@@ -430,6 +432,8 @@ report, a review or a failing test.
 At freeze the top's die outline is 348.192 x 244.620 um, with a core of
 346.464 x 243.540 um. The outline is set by the tile array and the memories of the
 west leg rather than by a utilization target. In the finished layout the memories
-and tiles take 43,005 um2 and the standard cells 9,845 um2, which fill 62.9% of
-the core (run record "Top sign-off"). The tile's die is 43.848 x 85.320 um, from
-60% utilization at the floorplan, and the finished tile fills 71.6% of its core.
+and tiles take 43,005 um2 and the standard cells 9,781 um2, which fill 62.9% of
+the core (run record "Clean build"). The tile's die is 43.848 x 85.320 um, from
+60% utilization at the floorplan, and the finished tile fills 72.3% of its core.
+The locked goals hold the die areas to 85,175 um2 and 3,742 um2, which the outlines
+meet at 85,174.7 um2 and 3,741.1 um2.

@@ -185,3 +185,36 @@ The record of each run that decided something is linked in the last column.
      - 65,707 (750 spare)
      - 9,932
      - `spare cells <spare_cells.rst>`_
+   * - clean-build-1
+     - both
+     - clean build, whole sign-off, tile PASS, top FAIL on one crossing (``ab637ae``)
+     - +31.8 / not kept
+     - 0
+     - +10.9 / not kept
+     - none
+     - 0
+     - 17,049 / not kept
+     - 2,582 / not kept
+     - `clean build <clean_build.rst>`_
+   * - clean-build-2
+     - both
+     - clean build, whole sign-off, SIGNOFF PASS at both levels, checks pass (``a9ac666``)
+     - +31.8 / +16.6
+     - 0
+     - +10.9 / +13.4
+     - none
+     - 0
+     - 17,049 / 63,283 (+ 180 / 750 spares)
+     - 2,582 / 9,781
+     - `clean build <clean_build.rst>`_
+   * - drc-draws-3-6
+     - gemm
+     - DRC draws with seeds 3 to 6 on the GDS of clean-build-2, all PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `clean build <clean_build.rst>`_
