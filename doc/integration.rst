@@ -8,12 +8,11 @@ datapath runs on ``clk`` at 1.125 GHz and the register ring on ``ring_clk`` at
 100 MHz. These notes give what the chip needs to place, route, supply, clock,
 reset and test the macro from its hand-off views.
 
-Every figure here comes from the layouts built at commit ``a08266d`` and from the
+Every figure here comes from the clean build of commit ``a9ac666`` and from the
 hand-off views of that build. Figures marked "views" were read from those views.
-The others were measured by the whole sign-off run on the same layouts and by the
-project's own checks, both recorded in the run record "Top sign-off" (run
-``top-signoff-2``), or for the tile alone by the run in the run record "Tile
-sign-off", which judged the same tile layout.
+The others were measured by the whole sign-off runs of both levels on the same
+layouts (run ``clean-build-2``) and by the project's own checks, all recorded in
+the run record "Clean build".
 
 Hand-off views
 --------------
@@ -87,21 +86,22 @@ apart, and the order of every pin is in ``gemm_pin_order.csv``.
 ========================  ========================================================  =====  =====  ==================
 interface                 pins                                                      edge   layer  position (um)
 ========================  ========================================================  =====  =====  ==================
-operand stream            ``op_tdata[127:0]``, bit 0 westmost                       north  M5     26.604 to 38.796
-operand stream            ``op_tvalid``, ``op_tlast``, ``op_tready``                north  M5     38.892 to 39.084
-operand stream            ``op_tdata[255:128]``                                     north  M5     39.180 to 51.372
-result stream             ``res_tready``, ``res_tvalid``, ``res_tlast``             west   M4     45.036 to 45.228
-result stream             ``res_tdata[255:0]``, bit 0 southmost                     west   M4     45.324 to 69.804
-ring                      ``ring_out_data[15:0]``                                   west   M4     12.492 to 15.660
-ring                      ``ring_in_data[15:0]``, ``ring_in_valid``,                west   M4     16.332 to 17.964
+operand stream            ``op_tdata[127:0]``, bit 0 westmost                       north  M5     24.972 to 37.164
+operand stream            ``op_tvalid``, ``op_tlast``, ``op_tready``                north  M5     37.260 to 37.452
+operand stream            ``op_tdata[255:128]``                                     north  M5     37.548 to 49.740
+result stream             ``res_tready``, ``res_tvalid``, ``res_tlast``             west   M4     56.364 to 56.556
+result stream             ``res_tdata[255:0]``, bit 0 southmost                     west   M4     56.652 to 81.132
+ring                      ``ring_out_data[15:0]``                                   west   M4     12.684 to 16.044
+ring                      ``ring_in_data[15:0]``, ``ring_in_valid``,                west   M4     16.236 to 17.964
                           ``ring_out_valid``
-scan inputs               ``ring_scan_in[2:0]``, ``scan_in[11:3]``, ``scan_en``     west   M4     116.076 to 117.228
+scan inputs               ``ring_scan_in[2:0]``, ``scan_in[11:3]``                  west   M4     116.076 to 117.132
+scan inputs               ``scan_en``                                               west   M4     118.476
 scan inputs               ``scan_in[2:0]``                                          west   M4     125.772 to 125.964
 scan outputs, tile row 1  ``scan_out[7:4]``, ``ring_scan_out[1]``                   east   M4     16.140 to 88.668
 scan outputs, tile row 0  ``scan_out[3:0]``, ``ring_scan_out[0]``                   east   M4     109.644 to 182.172
 scan outputs, the top     ``scan_out[11:8]``, ``ring_scan_out[2]``                  east   M4     186.060 to 186.444
-clocks and resets         ``clk``, ``rst_n``                                        north  M5     140.844, 140.940
-clocks and resets         ``ring_clk``, ``ring_rst_n``                              west   M4     16.140, 16.236
+clocks and resets         ``clk``, ``rst_n``                                        north  M5     140.940, 140.844
+clocks and resets         ``ring_clk``, ``ring_rst_n``                              west   M4     16.140, 17.292
 ========================  ========================================================  =====  =====  ==================
 
 Each scan output of a tile row leaves the east edge on the track of the tile pin
@@ -124,7 +124,7 @@ M9         supply straps, 1.6 um wide, running north to south, which are the
 =========  =====================================================================
 
 The sign-off run found no signal net above M7 and no supply net above M9 (run
-record "Top sign-off").
+record "Clean build").
 
 One third of the M7 tracks over the macro are kept free for the chip's buses. The
 floorplan places eleven M7 routing blockages, each 10.560 um wide and the full
@@ -190,14 +190,14 @@ before the M9 pins is not part of these figures.
 =====  ======  ==================  ==================  ========================================  =================
 level  limit   VDD                 VSS                 worst place                               run record
 =====  ======  ==================  ==================  ========================================  =================
-top    2.0%    1.24% (8.69 mV)     1.41% (9.85 mV)     sum memory ``u_recombiner.u_sum[5]`` at   "Top sign-off"
+top    2.0%    1.24% (8.69 mV)     1.41% (9.85 mV)     sum memory ``u_recombiner.u_sum[5]`` at   "Clean build"
                                                        (109.904, 14.496) um
-tile   1.0%    0.30% (2.08 mV)     0.47% (3.30 mV)     clock buffers near (30.6, 42.5) um in     "Tile sign-off"
-                                                       the tile
+tile   1.0%    0.32% (2.23 mV)     0.30% (2.12 mV)     clock buffers at (18.3, 41.9) um (VDD)    "Clean build"
+                                                       and (21.4, 57.2) um (VSS) in the tile
 =====  ======  ==================  ==================  ========================================  =================
 
 The top's analysis holds every M9 pin shape at the ideal supply over its whole
-length and counts each tile at the 6.77 mW of its own run. The chip's grid must
+length and counts each tile at the 6.76 mW of its own run. The chip's grid must
 therefore join every strap of both nets along its length (for example with straps
 on the Pad layer crossing them at the chip's pitch), because a strap fed at one end
 only adds drop that these figures do not contain. The memories' currents are
@@ -217,20 +217,20 @@ Both clocks are constrained with 27 ps of setup and 8 ps of hold uncertainty and
 5% OCV on cells and nets. Each clock has its own tree inside the macro. The
 insertion from the clock pin to the registers, measured by sign-off as the mean
 arrival at the top's registers with the pins driven by BUFx2_ASAP7_75t_R, is
-(run record "Top sign-off"):
+(run record "Clean build"):
 
 =================================================  ========  ========  ========
 figure                                             SS        TT        FF
 =================================================  ========  ========  ========
-``clk``, mean arrival at the top's registers       367.5 ps  277.4 ps  226.5 ps
-``ring_clk``, mean arrival at the top's registers  341.2 ps  262.7 ps  217.6 ps
+``clk``, mean arrival at the top's registers       340.0 ps  256.6 ps  209.3 ps
+``ring_clk``, mean arrival at the top's registers  431.7 ps  338.6 ps  284.8 ps
 =================================================  ========  ========  ========
 
-At SS the skew among the top's registers is 25.4 ps, and the port registers lie
-within 7.8 ps (``clk``) and 3.8 ps (``ring_clk``) of the mean. Timed flat with the
-tiles' netlists, the latest arrival at any of the 22,512 tile flops is 398.0 ps
-and the skew over all 36,615 sinks of ``clk`` is 82.9 ps (run record "Top
-sign-off", project's checks).
+The skew among the top's registers is 27.1 ps, and at SS the port registers lie
+within 8.1 ps (``clk``) and 6.7 ps (``ring_clk``) of the mean. Timed flat with the
+tiles' netlists, the latest arrival at any of the 22,512 tile flops is 362.3 ps
+and the skew over all 36,615 sinks of ``clk`` is 99.8 ps, against a limit of
+100 ps (run record "Clean build", project's checks).
 
 The Liberty views carry the trees inside their arcs. Every arc counts from the edge
 at the clock pin, so clock-to-output includes the insertion, and at an input the
@@ -245,24 +245,24 @@ must not add a clock latency of its own for the macro on top of the views. Read 
 ===========================================  ================  ================  ================
 arc                                          SS                TT                FF
 ===========================================  ================  ================  ================
-``clk`` clock tree path, min to max          289.6 to 384.8    219.0 to 294.0    177.4 to 242.6
-``ring_clk`` clock tree path, min to max     309.4 to 332.0    241.7 to 262.4    201.8 to 221.4
-operand inputs, worst setup / hold           -80.5 / 234.7     -90.6 / 191.1     -89.5 / 169.3
-``res_tready``, setup / hold                 70.9 / 261.7      34.0 / 203.2      23.5 / 168.9
-result outputs, clock to output              492.7 to 605.1    361.5 to 434.1    285.4 to 336.3
-``op_tready``, clock to output               542.6 to 570.2    398.9 to 414.6    313.7 to 324.8
-ring inputs, worst setup / hold              -87.2 / 218.6     -93.0 / 183.7     -90.6 / 160.7
-ring outputs, clock to output                452.7 to 612.1    338.8 to 443.2    271.7 to 346.1
+``clk`` clock tree path, min to max          245.2 to 374.4    189.0 to 287.6    155.7 to 236.4
+``ring_clk`` clock tree path, min to max     399.9 to 458.6    315.2 to 362.4    264.9 to 306.6
+operand inputs, worst setup / hold           -41.4 / 184.9     -58.8 / 152.7     -63.0 / 139.3
+``res_tready``, setup / hold                 132.6 / 192.5     75.5 / 157.2      51.9 / 136.1
+result outputs, clock to output              474.0 to 600.0    350.1 to 433.4    278.0 to 337.7
+``op_tready``, clock to output               496.5 to 522.9    366.4 to 382.2    290.5 to 302.7
+ring inputs, worst setup / hold              58.6 / 304.4      -5.4 / 251.7      -37.6 / 219.3
+ring outputs, clock to output                546.7 to 805.2    418.4 to 584.0    343.4 to 457.5
 ===========================================  ================  ================  ================
 
 Values are in ps. Operand inputs are ``op_tdata``, ``op_tvalid`` and ``op_tlast``,
 result outputs ``res_tdata``, ``res_tvalid`` and ``res_tlast``. A clock-to-output
 range runs from the earliest early arc to the latest late arc over the pins.
 
-Because the registers stand about 370 ps (``clk``) and 340 ps (``ring_clk``)
+Because the registers stand about 340 ps (``clk``) and 430 ps (``ring_clk``)
 behind the clock pins at SS, the chip's tree must reach each pin that much ahead of
 the chip registers that exchange data with the engine. If a pin is balanced with
-those registers instead, the input hold arcs (up to 262 ps at SS) fail.
+those registers instead, the input hold arcs (up to 304 ps at SS) fail.
 
 Port budgets
 ------------
@@ -272,7 +272,7 @@ maximum input delay is the latest time after that edge at which an input may
 change, and the maximum output delay is the time before the next edge by which the
 chip needs an output. A minimum delay of 0 means that an input may change, and an
 output will change, as early as that edge. Every budget below is met in the
-sign-off run (run record "Top sign-off").
+sign-off run (run record "Clean build").
 
 =====================================  =====  ========  ==============  ==============
 ports                                  mode   clock     input delay,    output delay,
@@ -339,7 +339,7 @@ section Resets):
   the rise.
 
 The bench runs ``reset_core``, ``reset_ring`` and ``reset_min`` passed in the
-sign-off run (run record "Top sign-off").
+sign-off run (run record "Clean build").
 
 Modes and scan chains
 ---------------------
@@ -374,13 +374,13 @@ complement of the bit shifted in at its input. Every chain holds registers of on
 clock only, shifts on the rising edge and has no lockup latch, so the ``clk``
 chains shift on ``clk`` and the ``ring_clk`` chains on ``ring_clk``, both at up to
 100 MHz. ``scan_en`` reaches every scan register through a buffer tree inside the
-macro, and its slowest transition at a scan register is 292 ps at SS (run record
-"Top sign-off").
+macro. At SS no transition at a scan register is slower than 141 ps, the slowest
+that sign-off found on any pin (run record "Clean build").
 
-In ``shift`` the worst setup slack is +597.4 ps at SS and the worst hold slack
-+10.9 ps at FF (run record "Top sign-off"). The scan shift simulation of the
+In ``shift`` the worst setup slack is +697.7 ps at SS and the worst hold slack
++13.4 ps at FF (run record "Clean build"). The scan shift simulation of the
 finished netlists passed 64 bits through each of the 15 chains with the polarity
-above (run record "Top sign-off", project's checks). After ``shift`` the state of
+above (run record "Clean build", project's checks). After ``shift`` the state of
 every register is undefined, and both resets must be applied at their minimum
 lengths before the engine is used.
 
@@ -393,8 +393,8 @@ on the track of its west partner and every south pin on that of its north partne
 ``clk`` and ``ring_clk`` enter on the north edge at x = 22.092 and 21.564 um. The
 supply pins are 16 VDD and 16 VSS straps on M6, 0.288 um wide, 5.4 um apart and
 running from x = 0.540 to 43.308 um. The LEF obstructs the whole outline on M1 to
-M6. The mean insertion at the tile's registers is 181 ps at SS (run record "Tile
-sign-off"), and the tile's Liberty views carry it as the top's views do. In the
+M6. The mean insertion at the tile's registers is 159 ps at SS (run record "Clean
+build"), and the tile's Liberty views carry it as the top's views do. In the
 tile's views ``scan_en_out`` has no arc, although it follows ``scan_en_in``
 through buffers.
 
@@ -407,9 +407,9 @@ following figures rest on them and are estimates:
 - the timing of every path that touches a memory at SS and FF, where the typical
   view stands under a 10% derate, and with it the slow and fast Liberty views of
   the macro,
-- the power of the memories, and with it the total of 171.7 mW at TT on the
-  bench's sustained workload, of which 154.7 mW lie in the memories and tiles
-  (run record "Top sign-off"),
+- the power of the memories, and with it the total of 171.8 mW at TT on the
+  bench's sustained workload, of which 154.6 mW lie in the memories and tiles
+  (run record "Clean build"),
 - the static drop of both rails.
 
 The following were not checked, or only in part:
@@ -418,10 +418,11 @@ The following were not checked, or only in part:
   pins. The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins and extracted no device, and at the top it traced the tiles to their pins
   only.
-- Each DRC run judges one fifth of the die's 875 windows. Two draws passed, and
-  markers in the deck's rules that stock blocks also break were not judged, among
-  them three M9 spacing markers at the narrow VDD shapes (run record "Top
-  sign-off").
+- Each DRC run judges one fifth of the die's 875 windows. Draws with seeds 1 to 6
+  have passed on this top, those with seeds 3 to 6 on this build, and the windows
+  that they drew are recorded in the run record "Clean build". Markers in the
+  deck's rules that stock blocks also break were not judged, among them M9 spacing
+  markers at the gaps between the narrow VDD and VSS shapes.
 - Equivalence of the netlist with the RTL was proved with ``scan_en`` = 0 only.
 - The top was timed with the tiles' Liberty views. Paths inside a tile are judged
   by the tile's run and by the flat check of the seams.
