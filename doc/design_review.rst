@@ -78,9 +78,10 @@ it. Bench runs are named as in the bench's README.
        ahead of their registers.
      - run records "Top clock tree, routing and first whole sign-off" (each
        memory is clocked 41 to 73 ps ahead of the mean of its registers at SS)
-       and "Top hold buffers" (20 of the 1,160 hold buffers after the tree and
-       134 of the 2,298 in the finished top serve memory inputs). Hold is met
-       at every corner in sign-off.
+       and "Top hold buffers" (in the clean build of ``a9ac666``, 33 of the
+       1,006 hold buffers after the tree and 135 of the 2,300 in the finished
+       top serve memory inputs). Hold is met at every corner in sign-off (run
+       record "Clean build").
    * - R9
      - low
      - The B hop between tile rows is 108 um, not 60 um, and the drain and scan

@@ -12,6 +12,8 @@ array. The ports, stream formats and registers are given in the interface
 document; this document gives the function, the units and their timing, the
 memories, the clocks and resets, and the floorplan.
 
+This document describes version 1.0 of the engine.
+
 ``TILE_ROWS``, the MAC rows per tile, is a constant of the package ``gemm_pkg``
 and is 8. It may lie between 6 and 8 and is never overridden at an instance.
 
