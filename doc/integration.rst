@@ -418,9 +418,10 @@ The following were not checked, or only in part:
   pins. The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins and extracted no device, and at the top it traced the tiles to their pins
   only.
-- Each DRC run judges one fifth of the die's 875 windows. Draws with seeds 1 to 6
-  have passed on this top, those with seeds 3 to 6 on this build, and the windows
-  that they drew are recorded in the run record "Clean build". Markers in the
+- Each DRC run judges one fifth of the die's 875 windows. On the layouts of this
+  build the whole run's draw and the draws with seeds 3 to 6 passed, and together
+  they reached about 323 windows (run record "Clean build"); the other 550 or so
+  were judged by no draw. Seeds 1 and 2 passed on an earlier layout of the top. Markers in the
   deck's rules that stock blocks also break were not judged, among them M9 spacing
   markers at the gaps between the narrow VDD and VSS shapes.
 - Equivalence of the netlist with the RTL was proved with ``scan_en`` = 0 only.
