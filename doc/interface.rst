@@ -50,12 +50,12 @@ A tile's operands are A (2 x ``TILE_ROWS`` rows by 64) and B (64 by 16), sent as
 ``TILE_BEATS`` = 64 x ceil(``TILE_ROWS``/2) + 256 beats: 512 at 8 and 7 rows, 448
 at 6. Lane l of a beat occupies ``op_tdata[64l+63:64l]`` and holds one FP64 value.
 
-===========  ============================  =================================
-beats        order                         lane l of beat q within k
-===========  ============================  =================================
-A            k = 0 to 63, then q ascending A(4q + l, k)
-B            k = 0 to 63, then q = 0 to 3  B(k, 4q + l)
-===========  ============================  =================================
+===========  ================================  =================================
+beats        order                             lane l of beat q within k
+===========  ================================  =================================
+A            k = 0 to 63, then q ascending     A(4q + l, k)
+B            k = 0 to 63, then q = 0 to 3      B(k, 4q + l)
+===========  ================================  =================================
 
 At ``TILE_ROWS`` = 8, A beat number 4k + q and B beat number 256 + 4k + q. At
 ``TILE_ROWS`` = 7, the last A beat of each k carries rows 12 and 13 in lanes 0

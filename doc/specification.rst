@@ -38,7 +38,7 @@ Alignment and recoding
 
 The splitter forms the aligned value X = (-1)^s ((2m) >> (E - e')), with E the
 operand's row or column exponent and the bits shifted out dropped, so
-|X| < 2^54. A special operand is aligned as if its fraction were zero; its results
+abs(X) < 2^54. A special operand is aligned as if its fraction were zero; its results
 are replaced later. X is taken as a 56-bit two's complement number with bytes
 u_0 (most significant) to u_6, and recoded into seven digits D_0 to D_6 in
 [-128, 127] with X = sum D_s 2^(8(6 - s)):
@@ -48,7 +48,7 @@ u_0 (most significant) to u_6, and recoded into seven digits D_0 to D_6 in
   else v, and c_(s-1) = 1 when v >= 128;
 - D_0 = u_0 taken as signed, plus c_0.
 
-Since |X| < 2^54, |D_0| <= 64.
+Since abs(X) < 2^54, abs(D_0) <= 64.
 
 Products and weights
 ~~~~~~~~~~~~~~~~~~~~
@@ -58,13 +58,13 @@ For each weight, each element accumulates
 
   R_w(i, j) = sum over k = 0..63 and over s = 0..w of D_s(A(i, k)) D_(w-s)(B(k, j)).
 
-At most 7 x 64 products of magnitude at most 2^14 are summed, so |R_w| < 2^23 and
+At most 7 x 64 products of magnitude at most 2^14 are summed, so abs(R_w) < 2^23 and
 the int32 accumulator cannot overflow.
 
 Recombination
 ~~~~~~~~~~~~~
 
-S(i, j) = sum over w of R_w(i, j) 2^(8(6 - w)), computed exactly. |S| < 2^70, so a
+S(i, j) = sum over w of R_w(i, j) 2^(8(6 - w)), computed exactly. abs(S) < 2^70, so a
 74-bit signed adder is exact; the sum is stored sign-extended in a 128-bit word.
 
 Rounding
