@@ -12,7 +12,9 @@ Every figure here comes from the clean build of commit ``a9ac666`` and from the
 hand-off views of that build. Figures marked "views" were read from those views.
 The others were measured by the whole sign-off runs of both levels on the same
 layouts (run ``clean-build-2``) and by the project's own checks, all recorded in
-the run record "Clean build".
+the run record "Clean build". The release run of release 1.0 (commit
+``43f7ff0``, run record "Release run") built the same layouts and views, byte for
+byte, and measured the same figures.
 
 Hand-off views
 --------------

@@ -218,3 +218,25 @@ The record of each run that decided something is linked in the last column.
      -
      -
      - `clean build <clean_build.rst>`_
+   * - release-trial
+     - both
+     - release bars on the layouts of clean-build-2, SIGNOFF PASS at both levels
+     - +31.8 / +16.6
+     - 0
+     - +10.9 / +13.4
+     - none
+     - 0
+     - 17,049 / 63,283 (+ 180 / 750 spares)
+     - 2,582 / 9,781
+     - `release run <release_run.rst>`_
+   * - release-1
+     - both
+     - release 1.0 (``43f7ff0``) from an empty build: ``make signoff`` and ``--release``, SIGNOFF PASS at both levels in both, checks pass
+     - +31.8 / +16.6
+     - 0
+     - +10.9 / +13.4
+     - none
+     - 0
+     - 17,049 / 63,283 (+ 180 / 750 spares)
+     - 2,582 / 9,781
+     - `release run <release_run.rst>`_

@@ -85,7 +85,7 @@ DRC windows judged                         36 of 45               175 of 875
 =========================================  =====================  =====================
 
 The project's checks on the same layouts: four-state simulation PASS, SLVT share
-0.0% at the tile and 2.9% at the top, pin offset 0 over 1,242 nets, scan shift
+0.0% at the tile and 2.8% at the top, pin offset 0 over 1,242 nets, scan shift
 through all 5 chains of the tile and all 15 chains of the top (37,051 flops), and
 flat timing PASS::
 
@@ -171,10 +171,11 @@ Findings of the review of the landed work
 item   result                                                     run or test
 =====  =========================================================  =============================================
 a      the flat check counts the clock sinks read against those   run record "Flat timing in both modes", its
-       found and fails on any difference (36,615 of 36,615 here);  failing run on a tile netlist with an
-       it failed on a tile netlist with an inverted clock leaf     inverted clock leaf; this build
+       found and fails on any difference (36,615 of 36,615        failing run on a tile netlist with an
+       here); it failed on a tile netlist with an inverted        inverted clock leaf; this build
+       clock leaf
 b      seams timed in ``func`` and ``shift``, setup at SS and     run record "Flat timing in both modes"; this
-       hold at FF; worst of the whole flat design +21.1 / +11.9    build's flat check
+       hold at FF; worst of the whole flat design +21.1 / +11.9   build's flat check
        ps in ``func`` and +691.4 / +11.9 ps in ``shift``; the
        only negative flat path found came from the check itself
 c      199,675 placed cells for the whole engine, counted alike   ``make cell-count``, section Cells above

@@ -1,0 +1,111 @@
+Release notes
+=============
+
+Version 1.0
+-----------
+
+Release 1.0 of Boonville-GEMM is commit ``43f7ff0``, the commit that an integrator
+builds the engine from. It was built once from a fresh clone into an empty build
+folder with ``make signoff``, and then judged at both levels with ``signoff run
+--release``, which applies the release bars and allows no open item (run record
+"Release run"). Both levels gave SIGNOFF PASS in both runs, and the project's
+checks passed. Later commits change documents only.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The specification, the interface document, the design review and the
+  integration notes in ``doc/``.
+- The reference model and its checks (``model/``), the generated cases
+  (``tests/``) and the self-checking top-level bench (``tb/``).
+- The RTL of both levels (``rtl/``), frozen at commit ``657ffbb``, with
+  ``TILE_ROWS`` = 8.
+- The constraints of both levels in the modes ``func`` and ``shift``
+  (``constraints/``).
+- The flow from RTL to GDS of both levels: synthesis, scan insertion and
+  stitching, floorplan, power grid, placement with spare cells, clock trees,
+  routing, the ECO on the routed database, fill, GDS and views (``flow/`` and
+  ``tools/``), and the project's own checks.
+- The sign-off configuration of both levels with the locked limits
+  (``signoff/``), and the run records (``runs/``).
+
+The hand-off views are built files and are not committed. ``make handoff``
+builds them in ``build/handoff`` from the finished layouts: the top's GDS, LEF,
+gate netlist, SPEF and Liberty at the slow, typical and fast corners, the SDC of
+both modes and the scan chain description, the tile's LEF, gate netlist, SPEF and
+Liberty at the three corners, and the pin order of both levels. The integration
+notes describe each of them.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure comes from the release run of commit ``43f7ff0``: the whole sign-off
+runs with the release bars (sign-off), the project's checks (checks) and the cell
+count (cells), all recorded in the run record "Release run". The bench figure
+comes from the bench run ``workload`` inside sign-off.
+
+=======================================  ==================================  ========
+figure                                   value                               run
+=======================================  ==================================  ========
+result tile interval (at most 2,450)     2,066 cycles                        sign-off
+clock                                    889 ps (1.125 GHz)                  sign-off
+setup at SS in ``func``, tile / top      +31.8 ps / +16.6 ps                 sign-off
+hold at FF in ``func``, tile / top       +10.9 ps / +13.4 ps                 sign-off
+setup at SS in ``shift``, tile / top     +1,572.9 ps / +697.7 ps             sign-off
+whole flat design, setup / hold          +21.1 ps / +11.9 ps in ``func``,    checks
+                                         +691.4 ps / +11.9 ps in ``shift``
+clock skew across the hierarchy          99.8 ps (limit 100 ps)              checks
+insertion at the tile flops              362.3 ps (limit 595 ps)             checks
+port registers from the mean arrival     8.4 ps (limit 30 ps)                sign-off
+static IR drop, tile / top               0.32% / 1.41% (estimate)            sign-off
+power on the workload at TT              171.8 mW (estimate)                 sign-off
+die area, tile / top                     3,741.1 um2 / 85,174.7 um2          sign-off
+placed cells of the whole engine         199,675, and 2,190 spare cells      cells
+coverage, lines and branches             100% at both levels                 sign-off
+mutants caught, all / control, tile      26 of 30 / 17 of 20                 sign-off
+mutants caught, all / control, top       28 of 30 / 20 of 20                 sign-off
+=======================================  ==================================  ========
+
+Open or not judged
+~~~~~~~~~~~~~~~~~~
+
+Nothing stands on the list of open items, and the release bars passed. These
+limits of what was judged remain:
+
+- The memories are black boxes with typical timing only, so their paths, the
+  power and the drop are estimates, and the GDS holds no layout inside them.
+- Sign-off's DRC judges a fifth of the top's windows in each run (175 of 875).
+  Five draws on the same layouts passed (run record "Clean build"); together they
+  reached about 323 windows, and the other 550 or so were judged by no draw.
+  Markers in the rules that stock blocks also break are not judged.
+- The kit has no LVS deck: LVS traced metal and vias to the cells' pins and
+  extracted no device.
+- The clock skew across the hierarchy meets its limit by 0.2 ps.
+- Equivalence of the netlists with the RTL was proved with ``scan_en`` = 0 only.
+- The four-state simulation cannot show a reset missing from a clock gate's
+  enable.
+- The surviving mutants of both levels are listed in ``tb/README.rst``.
+- The top's M9 grid holds narrow supply shapes (0.040 and 0.050 um wide) that
+  the LEF lists as pins; the deck's M9 spacing markers at them are in the rules
+  that stock blocks also break.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The build needs the tools listed in ``tools/README.rst``, OpenROAD and Verilator,
+the ASAP7 kit of the installed flow, and the installed sign-off command
+``signoff``. From a clone of the release commit::
+
+  make signoff THREADS=4 TOP_THREADS=4 CHECK_THREADS=4 SIGNOFF_THREADS=8
+  signoff run signoff/gemm_tile.toml --release -j 8
+  signoff run signoff/gemm.toml --release -j 8
+  make handoff
+
+``make signoff`` builds both levels from RTL to GDS, runs the whole sign-off of
+each level, the project's checks and the cell count, and prints the verdicts.
+The two release runs apply the release bars at each level. The thread counts are
+pinned so that a rebuild repeats the layouts exactly. In the release run the
+first command took 49 minutes of wall time with a peak of 14.3 GB of memory, and
+the release runs took 9 and 33 minutes. The test command
+of the continuous integration is ``make ci``, which runs the quicker steps named
+in the README.
