@@ -76,9 +76,9 @@ The project's checks::
 The cell count gave 17,049 placed cells in the tile and 63,283 in the top, and
 199,675 for the whole engine, with 180, 750 and 2,190 spare cells apart.
 
-The run record "Clean build" gave the top's SLVT share as 2.9%. The same DEF
-reads 1,786 of 63,283 cells, 2.8%, and the record, the README and these notes now
-say 2.8%.
+The run record "Clean build" gave the top's SLVT share as 2.9%, but the check
+had printed 2.8% (1,786 of 63,283 cells) in that build too, on the same DEF. The
+record and the README now say 2.8%.
 
 Not checked
 -----------
