@@ -421,11 +421,12 @@ The following were not checked, or only in part:
   pins and extracted no device, and at the top it traced the tiles to their pins
   only.
 - Each DRC run judges one fifth of the die's 875 windows. On the layouts of this
-  build the whole run's draw and the draws with seeds 3 to 6 passed, and together
-  they reached about 323 windows (run record "Clean build"); the other 550 or so
-  were judged by no draw. Seeds 1 and 2 passed on an earlier layout of the top. Markers in the
-  deck's rules that stock blocks also break were not judged, among them M9 spacing
-  markers at the gaps between the narrow VDD and VSS shapes.
+  build the whole run's draw and the draws with seeds 3 to 9 passed, and together
+  they reached about 375 windows (run records "Clean build" and "Release run");
+  the other 500 or so were judged by no draw. Seeds 1 and 2 passed on an earlier
+  layout of the top. Markers in the deck's rules that stock blocks also break
+  were not judged, among them M9 spacing markers at the gaps between the narrow
+  VDD and VSS shapes.
 - Equivalence of the netlist with the RTL was proved with ``scan_en`` = 0 only.
 - The top was timed with the tiles' Liberty views. Paths inside a tile are judged
   by the tile's run and by the flat check of the seams.

@@ -75,8 +75,9 @@ limits of what was judged remain:
 - The memories are black boxes with typical timing only, so their paths, the
   power and the drop are estimates, and the GDS holds no layout inside them.
 - Sign-off's DRC judges a fifth of the top's windows in each run (175 of 875).
-  Five draws on the same layouts passed (run record "Clean build"); together they
-  reached about 323 windows, and the other 550 or so were judged by no draw.
+  Eight draws on the same layouts passed (run records "Clean build" and "Release
+  run"); together they reached about 375 windows, and the other 500 or so were
+  judged by no draw.
   Markers in the rules that stock blocks also break are not judged.
 - The kit has no LVS deck: LVS traced metal and vias to the cells' pins and
   extracted no device.

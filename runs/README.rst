@@ -240,3 +240,14 @@ The record of each run that decided something is linked in the last column.
      - 17,049 / 63,283 (+ 180 / 750 spares)
      - 2,582 / 9,781
      - `release run <release_run.rst>`_
+   * - drc-draws-7-9
+     - gemm
+     - DRC draws with seeds 7 to 9 on the GDS of release-1, all PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `release run <release_run.rst>`_

@@ -80,11 +80,31 @@ The run record "Clean build" gave the top's SLVT share as 2.9%, but the check
 had printed 2.8% (1,786 of 63,283 cells) in that build too, on the same DEF. The
 record and the README now say 2.8%.
 
+More DRC draws
+--------------
+
+The release run's DRC drew the same 175 windows as the clean build's whole run.
+Three more draws ran on the release GDS with ``signoff run signoff/gemm.toml
+--only drc --seed N -j 4``, each with its own out folder, side by side:
+
+=======  =================================  ========  ========
+seed     result                             windows   minutes
+=======  =================================  ========  ========
+7        PASS, 0 violations                 175       44
+8        PASS, 0 violations                 175       45
+9        PASS, 0 violations                 175       45
+=======  =================================  ========  ========
+
+Placed as in the run record "Clean build" (each window by the centre of its drawn
+shapes on a grid of 35 x 25), the draws overlap heavily: the eight draws on this
+GDS (the default, seeds 3 to 6 on the clean build's identical GDS, and seeds 7 to
+9) reached about 375 different windows of 875, against 323 for the first five.
+The three new draws added 52 windows between them, so further draws gain little.
+
 Not checked
 -----------
 
 The release bars judge DRC on the same share of windows as a normal run, so the
-windows that no draw reached (about 550 of the top's 875, run record "Clean
-build") stay unjudged. The hand-off views were built from this build with ``make
+windows that no draw reached (about 500 of the top's 875) stay unjudged. The hand-off views were built from this build with ``make
 handoff`` and were judged by no check beyond those that sign-off makes on the
 layouts.
