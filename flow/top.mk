@@ -1,5 +1,6 @@
 TOP_BUILD := build/gemm
 TOP_THREADS := 4
+TOP_ARRANGEMENT ?= B
 TOP_NETLIST ?= build/synth/gemm.v
 TILE_LEF ?= build/gemm_tile/gemm_tile.lef
 TILE_LIB ?= build/gemm_tile/gemm_tile_slow.lib
@@ -9,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= openroad
 IMAGE_TOOL ?= openroad
 
-top_settings = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TILE_LEF=$(TILE_LEF) \
+top_settings = TOP_ARRANGEMENT=$(TOP_ARRANGEMENT) PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TILE_LEF=$(TILE_LEF) \
   TILE_LIB=$(TILE_LIB) TOP_BUILD=$(TOP_BUILD)
 top_run = $(top_settings) $(PNR) -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_BUILD)/$(1).log $(2) \
   > $(TOP_BUILD)/$(1).out 2>&1 || { tail -n 20 $(TOP_BUILD)/$(1).out; exit 1; }
@@ -68,16 +69,18 @@ TILE_GDS ?= build/gemm_tile/6_final.gds
 TOP_HOLD_MARGIN := 10
 TOP_ROUTE_ADJUSTMENT := 0.1
 TOP_ROUTE_SETUP_GATE := 20
+TOP_MEMORY_LEAD := 61
 
 top_late_settings = $(top_settings) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) CTS_ARGS='$(TREE_OPTIONS)' \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(TOP_ROUTE_SETUP_GATE)
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(TOP_ROUTE_SETUP_GATE) \
+  MEMORY_LEAD=$(TOP_MEMORY_LEAD)
 top_late_run = $(top_late_settings) $(PNR) -no_splash -threads $(TOP_THREADS) -exit -log $(TOP_BUILD)/$(1).log $(2) \
   > $(TOP_BUILD)/$(1).out 2>&1 || { tail -n 20 $(TOP_BUILD)/$(1).out; exit 1; }
 top_late_stamp = mkdir -p $(TOP_BUILD) && { echo '$(top_late_settings)'; cat $(2); } | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 TOP_LATE_COMMON := flow/common.tcl constraints/gemm_func.sdc /opt/signoff/sdc.tcl $(TILE_LIB) $(TILE_FAST_LIB)
-TOP_CTS_INPUTS := flow/top_cts.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/3_place.odb
+TOP_CTS_INPUTS := flow/top_cts.tcl $(TOP_LATE_COMMON) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/3_place.odb
 TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb
 TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 TOP_FINISH_INPUTS := flow/top_finish.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_3_eco.odb

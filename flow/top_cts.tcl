@@ -105,12 +105,168 @@ $fence setRegionType EXCLUSIVE
 odb::dbBox_create $fence {*}$fence_box
 odb::dbGroup_create $fence row_channel
 
+# clock trunk
+# The clock enters at the north edge, above the feeder gap, while the sinks lie around the middle of
+# the die's height, with the farthest in its southwest corner. A BUFx24 in the feeder gap at the
+# middle of the height takes every load of the clock port, so the tree grows from there and not from
+# the edge; the trunk from the port down to it is one wire of about 100 um.
+set trunk_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend trunk_loads [pin_of $iterm]
+  }
+}
+set die [$block getDieArea]
+set trunk_x [expr {([lindex [centre_of [[$block findBTerm clk] getBBox]] 0]) / double($dbu)}]
+set trunk_y [expr {([$die yMax] + [$die yMin]) / 2.0 / $dbu}]
+set trunk [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $trunk_loads \
+  -location [list $trunk_x $trunk_y] -buffer_name clk_trunk -net_name clk_trunk]]
+detailed_placement
+$trunk setPlacementStatus FIRM
+note [format "clock trunk: %d loads from (%.1f, %.1f)" [llength $trunk_loads] $trunk_x $trunk_y]
+
 # clock tree
 # LVT buffers keep the insertion delay to the tile pins within 300 ps
 set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# flop arrivals across the hierarchy
+# The skew across the hierarchy is split by the specification's Clocks section: the memory clock pins 55
+# to 65 ps before the mean arrival at the flops, the top's and the tiles' alike, and no flop more than
+# 25 ps after that mean. A tile's flops count here at its clock pin's arrival plus the tile's own tree,
+# the midpoint of the earliest and latest clock tree paths of the tile's view at a 20 ps slew, and each
+# tile has as many clk flops as its chains hold.
+proc tile_tree_delay {} {
+  set file [open $::env(TILE_LIB)]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "no clk pin in the tile's view $::env(TILE_LIB)"
+  }
+  set delays {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    set open [string first {values("} $text $at]
+    if {$at < 0 || $open < 0} {
+      error "no ${kind}_clock_tree_path of clk in the tile's view"
+    }
+    set close [string first {"} $text [expr {$open + 8}]]
+    set values [string range $text [expr {$open + 8}] [expr {$close - 1}]]
+    lappend delays [lindex [split $values ,] 3]
+  }
+  expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
+}
+set tile_tree [tile_tree_delay]
+set tile_flops 0
+set chain_file [open [file join [file dirname $::env(TILE_LEF)] scan_chains.txt]]
+foreach line [lrange [split [read $chain_file] \n] 1 end] {
+  if {[llength $line] == 4 && ![string match ring* [lindex $line 0]]} {
+    incr tile_flops [lindex $line 2]
+  }
+}
+close $chain_file
+note [format "tile tree %.1f ps at SS, %d clk flops a tile" $tile_tree $tile_flops]
+
+proc top_flop_pins {} {
+  set found {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found [list [get_property $pin arrival_max_rise] $inst]
+    }
+  }
+  return $found
+}
+
+proc flop_mean {} {
+  set total 0.0
+  set count 0
+  foreach entry [top_flop_pins] {
+    set total [expr {$total + [lindex $entry 0]}]
+    incr count
+  }
+  foreach tile $::tiles {
+    set total [expr {$total + $::tile_flops * ([clock_arrival [$tile findITerm clk]] + $::tile_tree)}]
+    incr count $::tile_flops
+  }
+  expr {$total / $count}
+}
+
+set tune_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tolerance 2.0
+set late_allowance 4.0
+proc line_head {driver} {
+  set head [$driver findITerm A]
+  while {1} {
+    set source [[$head getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match *_clock_line* [[$source getInst] getName]]} break
+    set head [[$source getInst] findITerm A]
+  }
+  return $head
+}
+proc best_size {cell pin target} {
+  set best [[$cell getMaster] getName]
+  set best_error [expr {abs([clock_arrival $pin] - $target)}]
+  set best_ok [expr {[clock_arrival $pin] <= $target + $::late_allowance}]
+  foreach master $::tune_cells {
+    replace_cell [$cell getName] $master
+    set arrival [clock_arrival $pin]
+    set ok [expr {$arrival <= $target + $::late_allowance}]
+    set error [expr {abs($arrival - $target)}]
+    if {($ok && !$best_ok) || ($ok == $best_ok && $error < $best_error)} {
+      set best $master
+      set best_error $error
+      set best_ok $ok
+    }
+  }
+  replace_cell [$cell getName] $best
+  return $best_error
+}
+
+# tile clock pins
+# The tree builder clocks the tile pins by the tile's insertion from its view, and the tile flops land
+# about 15 ps before the top's own flops, which pulls the flop mean away from the top's flops. Each
+# tile's clock feed gets a buffer ahead of it, of whichever size lands the tile's flops nearest the
+# mean arrival at the top's own flops, where that is nearer than without it. The tiles of column 0 are
+# aimed 8 ps later: their scan inputs come across the leg from the west edge on a port budget, and the
+# worst of those paths had no margin with these tiles at the mean.
+set top_arrivals [lmap entry [top_flop_pins] { lindex $entry 0 }]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set tile_delays 0
+set column0_offset 8.0
+foreach tile $tiles {
+  set pin [$tile findITerm clk]
+  set target [expr {$top_mean - $tile_tree + ([regexp {_0$} [$tile getName]] ? $column0_offset : 0)}]
+  set before [expr {$target - [clock_arrival $pin]}]
+  if {$before <= $tolerance} continue
+  set feed [[[$pin getNet] getFirstOutput] getInst]
+  set head [$feed findITerm A]
+  lassign [centre_of [$feed getBBox]] x y
+  set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [pin_of $head]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.3}]] \
+    -buffer_name [$tile getName]_clk_feed_delay -net_name [$tile getName]_clk_feed_delay]]
+  estimate_parasitics -placement
+  set after [best_size $cell $pin $target]
+  if {$after >= abs($before)} {
+    set output [[$cell findITerm Y] getNet]
+    $head disconnect
+    $head connect [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  } else {
+    incr tile_delays
+  }
+  note [format "%s/clk: tile flops %.1f ps from the top's flop mean of %.1f ps, now %.1f" [$tile getName] \
+    [expr {-$before}] $top_mean [expr {[clock_arrival $pin] - $target}]]
+}
+detailed_placement
+estimate_parasitics -placement
+note "tile clock feeds delayed: $tile_delays"
 
 # scan chains along the tree
 # Two consecutive flops of a chain on different branches of the tree see the early and late derates
@@ -349,7 +505,7 @@ estimate_parasitics -placement
 # ungated net up that path that is early enough, which keeps the branch short
 # The lead cannot grow much, since the memories count as sinks of the skew across the hierarchy: 80 ps
 # took that skew to 108 ps against its limit of 100 ps.
-set memory_lead 60
+set memory_lead $::env(MEMORY_LEAD)
 set memory_driver BUFx12f_ASAP7_75t_L
 set ungated [dict create $clock_net 1]
 set pending [list $clock_net]
@@ -358,7 +514,7 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   foreach load [$net getITerms] {
     set load_inst [$load getInst]
-    if {[$load isInputSignal] && [string match clkbuf* [$load_inst getName]]} {
+    if {[$load isInputSignal] && [regexp {^(clkbuf|clk_trunk)} [$load_inst getName]]} {
       set next [[$load_inst findITerm Y] getNet]
       dict set ungated $next 1
       lappend pending $next
@@ -400,6 +556,13 @@ proc distance {first second} {
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
+detailed_placement
+estimate_parasitics -placement
+set flop_mean [flop_mean]
+set arrivals [lmap entry [top_flop_pins] { lindex $entry 0 }]
+note [format "the top's flops %.1f to %.1f ps; flop mean %.1f ps; memory clock target %.1f ps before it" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean $memory_lead]
+
 set memories {}
 foreach iterm $memory_pins {
   dict lappend memories [$iterm getInst] $iterm
@@ -428,7 +591,7 @@ dict for {memory clock_pins} $memories {
   set registers [dict keys $registers]
   set arrivals [lmap iterm $registers { clock_arrival $iterm }]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean - $memory_lead}]
+  set target [expr {$flop_mean - $memory_lead}]
   set nearest [lindex [lsort -real -index 0 [lmap iterm $registers {
     list [distance $iterm [lindex $clock_pins 0]] $iterm
   }]] 0 1]
@@ -491,8 +654,50 @@ dict for {memory entry} $memory_drivers {
     lappend line_cells $cell
   }
 }
+estimate_parasitics -placement
+
+# fine tuning
+# Buffers of one size land a memory's clock only within a buffer's delay of its target, while the
+# window is 10 ps wide. Each memory's driver is first resized to whichever size lands its clock nearest
+# the target; one still more than 2 ps early gets one more line buffer, of whichever size lands nearest,
+# kept only where that is nearer; one still more than 2 ps late has the first cell of its line resized.
+# No choice may land a clock more than 4 ps past its target, since a late memory clock eats the lead
+# that its input hold checks need.
+set tuned 0
+dict for {memory entry} $memory_drivers {
+  lassign $entry driver clock_pins target
+  set pin [lindex $clock_pins 0]
+  best_size $driver $pin $target
+  set arrival [clock_arrival $pin]
+  if {$arrival < $target - $tolerance} {
+    set before [expr {$target - $arrival}]
+    set head [line_head $driver]
+    lassign [centre_of [$driver getBBox]] x y
+    set name "[string map {\\ {} [ _ ] {} . _} [$memory getName]]_clock_line"
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $line_buffer -load_pins [list [pin_of $head]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]]
+    estimate_parasitics -placement
+    set after [best_size $cell $pin $target]
+    if {$after >= $before || [clock_arrival $pin] > $target + $late_allowance} {
+      set output [[$cell findITerm Y] getNet]
+      $head disconnect
+      $head connect [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+    } else {
+      lappend line_cells $cell
+    }
+  } elseif {$arrival > $target + $tolerance} {
+    best_size [[line_head $driver] getInst] $pin $target
+  }
+  if {abs([clock_arrival $pin] - $target) < abs($arrival - $target) || [clock_arrival $pin] != $arrival} {
+    incr tuned
+  }
+}
 detailed_placement
 estimate_parasitics -placement
+note "memory clocks tuned: $tuned"
 note "buffers in memory clock lines: [llength $line_cells]"
 note [format "%-34s %9s %7s %7s %7s  %s" memory registers mean target clock "tree net"]
 dict for {memory entry} $memory_drivers {
@@ -505,7 +710,7 @@ dict for {memory entry} $memory_drivers {
 # hand-placed clock cells
 # the repairs below would size or remove the feeds, drivers and lines like any other buffer
 foreach inst [$block getInsts] {
-  if {[regexp {_(feed|clock|clock_line)\d*$} [$inst getName]]} {
+  if {[regexp {_(feed|feed_delay|clock|clock_line|trunk)\d*$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -61,12 +61,26 @@ set feeder_gap 10.0
 set band_gap 4.0
 set sum_gap 12.0
 
+# arrangement of the west leg
+# Release 1.1 takes one band out of the leg's height, so that the die's height follows the tile array.
+# A: the load unit leaves the leg's north strip for the strip above tile column 0 and the feeder gap,
+# with the operand pins above it, and the raw and B slice band rises to the north edge.
+# B: the sum memories and the recombiner leave the south band for the area west of the A slices, and
+# both macro bands move south, the A slices onto the south edge.
+set arrangement [expr {[info exists ::env(TOP_ARRANGEMENT)] ? $::env(TOP_ARRANGEMENT) : "B"}]
+if {$arrangement ni {A B}} {
+  error "unknown arrangement $arrangement of the west leg (A or B)"
+}
+set array_strip_min 22.0
+puts "arrangement $arrangement"
+
 # die
 # The width is the west leg (the raw memories and their channel, the slice pairs and theirs, and the
 # gap in which the feeders meet the tiles' west pins) and the tile array. The height is the taller of
-# the array with the north strip above it and the west leg's stack: the sum memories on the south
-# edge, the recombiner's gap, the A slice band, the raw and B slice band, and the load unit's strip
-# under the north edge.
+# the array with its strip above and the west leg's stack. In arrangement A the stack is, from the
+# south edge, the sum memories, the recombiner's gap, the A slice band and the raw and B slice band
+# under the north edge; in arrangement B it is the A slice band on the south edge, the raw and B slice
+# band and the load unit's strip under the north edge.
 # The core stands two sites and two rows inside the die, so no strap of the grid reaches the die edge
 # and the supply pins stay on M9 alone.
 set core_x [expr {2 * $grid_x}]
@@ -75,8 +89,15 @@ set leg_east [expr {$core_x + 2 * $raw_width + $raw_channel + 2 * $slice_width +
 set array_x [snap_up [expr {$leg_east + $feeder_gap}] $grid_x]
 set array_y [snap_up $edge_margin $grid_y]
 set die_width [snap_up [expr {$array_x + 3 * $column_pitch + $tile_width + $edge_margin}] $grid_x]
-set array_height [expr {$array_y + $row_pitch + $tile_height + $north_strip}]
-set leg_height [expr {$core_y + $sum_height + $sum_gap + $slice_height + $band_gap + $raw_height + $north_strip}]
+if {$arrangement eq "A"} {
+  set leg_north 0.0
+  set array_height [expr {$array_y + $row_pitch + $tile_height + $array_strip_min + $core_y}]
+  set leg_height [expr {$core_y + $sum_height + $sum_gap + $slice_height + $band_gap + $raw_height + $core_y}]
+} else {
+  set leg_north $north_strip
+  set array_height [expr {$array_y + $row_pitch + $tile_height + $array_strip_min + $core_y}]
+  set leg_height [expr {$core_y + $slice_height + $band_gap + $raw_height + $north_strip}]
+}
 set die_height [snap_up [expr {max($array_height, $leg_height)}] $row_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]] -site asap7sc7p5t
@@ -106,11 +127,16 @@ puts "tile channels [format %.3f $channel_x] um between columns, [format %.3f $c
 # Every macro has its pins on its west edge (R0); MY turns them east. Pairs face each other across a
 # channel that holds the logic on both sides of their pins: 15 um for the raw pair, and 25 um for each
 # slice pair, where a splitter lane writes and a feeder reads.
-set north_band [expr {floor(($die_height - $core_y - $north_strip - $raw_height) / $row_height) * $row_height}]
-set south_band [expr {floor(($north_band - $band_gap - $slice_height) / $row_height) * $row_height}]
+set north_band [expr {floor(($die_height - $core_y - $leg_north - $raw_height) / $row_height) * $row_height}]
+if {$arrangement eq "A"} {
+  set south_band [expr {floor(($north_band - $band_gap - $slice_height) / $row_height) * $row_height}]
+} else {
+  set south_band $core_y
+}
 
-# The load unit sits under the operand pins in the north strip and writes both raw memories, whose pins
-# face the first channel. The splitter lanes read them there.
+# The load unit writes both raw memories, whose pins face the first channel, from under the operand
+# pins: in the north strip above them (B), or in the strip above tile column 0 (A). The splitter lanes
+# read them in the channel.
 foreach inst [macros_of fakeram7_256x256] {
   if {[string match *a_raw* [$inst getName]]} {
     place_fixed $inst $core_x $north_band MY
@@ -139,8 +165,10 @@ foreach inst [macros_of fakeram_256x128] {
   }
 }
 
-# Sum memories stand on the south edge beside tile (1, 0), lane by lane. The two halves of a lane face
-# each other across the channel where the recombiner reads, adds and writes back that lane.
+# Sum memories stand lane by lane, the two halves of a lane facing each other across the channel where
+# the recombiner reads, adds and writes back that lane: in arrangement A on the south edge beside tile
+# (1, 0), under the A slices; in arrangement B west of the A slices, two lanes a row in two rows with the
+# recombiner's gap between them, so that the rounder keeps the west edge beside the result pins.
 set sum_channel 10.0
 set lane_width [expr {2 * $sum_width + $sum_channel}]
 set sums_x [expr {$leg_east - 4 * $lane_width}]
@@ -149,11 +177,17 @@ foreach inst [macros_of fakeregfile_64x64] {
     error "cannot tell the sum memory [$inst getName]"
   }
   set lane [expr {$index / 2}]
-  set x [expr {$sums_x + $lane * $lane_width}]
-  if {$index % 2 == 0} {
-    place_fixed $inst $x $core_y MY
+  if {$arrangement eq "A"} {
+    set x [expr {$sums_x + $lane * $lane_width}]
+    set y $core_y
   } else {
-    place_fixed $inst [expr {$x + $sum_width + $sum_channel}] $core_y R0
+    set x [expr {$slice_x0 - 2.0 - (2 - $lane % 2) * $lane_width}]
+    set y [expr {$core_y + ($lane / 2) * ($sum_height + $sum_gap)}]
+  }
+  if {$index % 2 == 0} {
+    place_fixed $inst $x $y MY
+  } else {
+    place_fixed $inst [expr {$x + $sum_width + $sum_channel}] $y R0
   }
 }
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 set start [clock seconds]
-set skew_limit 100
+set skew_limit 90
 set insertion_limit 595
 
 # views of both levels
@@ -156,46 +156,153 @@ foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/ge
   }
 }
 
-# clock arrival at every sink of clk, SS
+# clock arrival at every sink of clk, SS and FF
 # The skew takes each sink midway between its early and late arrival, as the port budgets do, and the
-# insertion takes the late arrival. The memories are clocked early by design, and they count as sinks.
-# A register of clk that is not reached by its rising edge has no arrival to read, and fails the check.
+# insertion takes the late arrival at SS. The memories are clocked early by design, and they count as
+# sinks. A register of clk that is not reached by its rising edge has no arrival to read, and fails the
+# check.
+# The skew is split as the specification's Clocks section gives it: every memory clock pin 55 to 65 ps
+# before the mean arrival at the flops (the top's own and the tiles'), and no flop more than 25 ps after
+# that mean, so that the skew stays within 90 ps. Both parts are judged at SS, and the arrivals of
+# each class are reported at SS and FF: the top's flops, its port registers (those that a port reaches
+# or that reach a port, in the top or in a tile), the tile flops and the memory clock pins.
+set lead_window {55 65}
+set late_limit 25
 set sinks [all_registers -clock_pins -clock clk]
+set memory_pins {}
+set memory_inputs {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
   if {[get_property $pin is_clock]} {
-    lappend sinks $pin
+    if {[get_full_name $pin] ni $memory_pins} {
+      lappend sinks $pin
+      lappend memory_pins [get_full_name $pin]
+    }
+  } elseif {[get_property $pin direction] eq "input"} {
+    lappend memory_inputs $pin
   }
 }
-set arrivals {}
+
+# hold at the memory inputs, FF
+# The memory clocks' lead is what keeps their inputs out of hold repair, so hold into them is reported
+# on its own, and judged like any other path.
+set path [worst_path min fast -to $memory_inputs]
+if {$path eq ""} {
+  puts "flat_timing: FAIL, no timed hold path into a memory input"
+  set failed 1
+} else {
+  puts [format "flat_timing: func  hold into the memory inputs %8.1f ps (FF), %s" [get_property $path slack] [path_ends $path]]
+  if {[get_property $path slack] < 0} {
+    set failed 1
+  }
+}
+set port_registers {}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    lappend data_inputs $port
+  }
+}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]] {
+  set cell [get_full_name $pin]
+  regsub {/[^/]+$} $cell {} cell
+  dict set port_registers $cell 1
+}
+proc sink_class {name} {
+  regsub {/[^/]+$} $name {} cell
+  if {$name in $::memory_pins} {
+    return memory
+  } elseif {[dict exists $::port_registers $cell]} {
+    return port
+  } elseif {[regexp {^u_tile_\d_\d/} $name]} {
+    return tile
+  }
+  return top
+}
+set classes {top "the top's flops" port "port registers" tile "tile flops" memory "memory clock pins"}
 set unread {}
 set insertion 0
 set tile_sinks 0
+set arrivals [dict create slow {} fast {}]
 foreach pin $sinks {
   set name [get_full_name $pin]
-  with_output_to_variable text [list report_arrival -scene slow $pin]
-  if {![regexp {\(clk \^\) r (-?\d+\.?\d*):(-?\d+\.?\d*)} $text -> early late]} {
-    lappend unread $name
-    continue
-  }
-  lappend arrivals [expr {($early + $late) / 2}]
-  if {[regexp {^u_tile_\d_\d/} $name]} {
-    set insertion [expr {max($insertion, $late)}]
-    incr tile_sinks
+  set class [sink_class $name]
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_arrival -scene $corner $pin]
+    if {![regexp {\(clk \^\) r (-?\d+\.?\d*):(-?\d+\.?\d*)} $text -> early late]} {
+      if {$corner eq "slow"} {
+        lappend unread $name
+      }
+      continue
+    }
+    dict set arrivals $corner $class [concat [expr {[dict exists $arrivals $corner $class] ? [dict get $arrivals $corner $class] : {}}] [list [list [expr {($early + $late) / 2}] $name]]]
+    if {$corner eq "slow" && $class in {tile port} && [regexp {^u_tile_\d_\d/} $name]} {
+      set insertion [expr {max($insertion, $late)}]
+      incr tile_sinks
+    }
   }
 }
-puts "flat_timing: clk sinks found [llength $sinks], read [llength $arrivals]"
+set read [llength [concat {*}[dict values [dict get $arrivals slow]]]]
+puts "flat_timing: clk sinks found [llength $sinks], read $read"
 if {[llength $unread]} {
   puts "flat_timing: [llength $unread] clk sinks have no rising clk arrival at SS, the first [lindex $unread 0]"
   set failed 1
 }
-if {![llength $arrivals] || !$tile_sinks} {
-  puts "flat_timing: FAIL, no clock arrival at the sinks of clk"
+if {!$read || !$tile_sinks || ![dict exists $arrivals slow memory]} {
+  puts "flat_timing: FAIL, no clock arrival at the sinks of clk, the tile flops or the memories"
   exit 1
 }
-set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "flat_timing: clk skew %.1f ps over %d sinks (limit %d), insertion %.1f ps at %d tile flops (limit %d)" \
-  $skew [llength $arrivals] $skew_limit $insertion $tile_sinks $insertion_limit]
-if {$skew > $skew_limit || $insertion > $insertion_limit} {
+proc values_of {entries} {
+  lmap entry $entries { lindex $entry 0 }
+}
+foreach corner {slow fast} {
+  set flops {}
+  foreach class {top port tile} {
+    if {[dict exists $arrivals $corner $class]} {
+      lappend flops {*}[values_of [dict get $arrivals $corner $class]]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  dict set means $corner $mean
+  set corner_name [dict get {slow SS fast FF} $corner]
+  puts [format "flat_timing: %s mean arrival at %d flops %.1f ps" $corner_name [llength $flops] $mean]
+  foreach {class label} $classes {
+    if {![dict exists $arrivals $corner $class]} {
+      puts "flat_timing: $corner_name $label: none"
+      continue
+    }
+    set entries [lsort -real -index 0 [dict get $arrivals $corner $class]]
+    set values [values_of $entries]
+    puts [format "flat_timing: %s %-18s %6d, %7.1f to %7.1f ps, mean %7.1f, from the flop mean %+6.1f to %+6.1f ps (latest %s)" \
+      $corner_name $label [llength $values] [lindex $values 0] [lindex $values end] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {[lindex $values 0] - $mean}] \
+      [expr {[lindex $values end] - $mean}] [lindex $entries end 1]]
+  }
+}
+set mean [dict get $means slow]
+set all [concat {*}[lmap {class entries} [dict get $arrivals slow] { values_of $entries }]]
+set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+set latest -Inf
+foreach class {top port tile} {
+  if {[dict exists $arrivals slow $class]} {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}[values_of [dict get $arrivals slow $class]]])}]
+  }
+}
+set late [expr {$latest - $mean}]
+set leads_outside 0
+foreach entry [lsort -index 1 [dict get $arrivals slow memory]] {
+  lassign $entry arrival name
+  set lead [expr {$mean - $arrival}]
+  set inside [expr {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]}]
+  if {!$inside} {
+    incr leads_outside
+  }
+  puts [format "flat_timing: SS memory clock %-36s %7.1f ps, %5.1f ps before the flop mean%s" $name $arrival $lead \
+    [expr {$inside ? "" : ", outside $lead_window"}]]
+}
+puts [format "flat_timing: clk skew %.1f ps over %d sinks (limit %d), latest flop %.1f ps after the mean (at most %d), memory leads outside %d to %d ps: %d, insertion %.1f ps at %d tile flops (limit %d)" \
+  $skew $read $skew_limit $late $late_limit {*}$lead_window $leads_outside $insertion $tile_sinks $insertion_limit]
+if {$skew > $skew_limit || $late > $late_limit || $leads_outside || $insertion > $insertion_limit} {
   set failed 1
 }
 
