@@ -9,7 +9,7 @@ ADDED = [
     ("hold buffers", r"hold\d"),
     ("timing and slew repair", r"(rebuffer|load_slew|max_length|split|wire|gate|clone|remap)\d"),
     ("port buffers", r"(input|output)\d"),
-    ("clock tree", r"(clkbuf_|.*_macro_clock\d|.*_clk_feed\d|.*_ring_clk_feed\d)"),
+    ("clock tree", r"(clkbuf_|clk_trunk\d|.*_macro_clock(_line)?\d|.*_clk_feed(_delay)?\d|.*_ring_clk_feed\d)"),
     ("scan chain ends", r".*scan_out.*_buffer$"),
 ]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")

@@ -80,9 +80,9 @@ top_late_stamp = mkdir -p $(TOP_BUILD) && { echo '$(top_late_settings)'; cat $(2
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 TOP_LATE_COMMON := flow/common.tcl constraints/gemm_func.sdc /opt/signoff/sdc.tcl $(TILE_LIB) $(TILE_FAST_LIB)
-TOP_CTS_INPUTS := flow/top_cts.tcl $(TOP_LATE_COMMON) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/3_place.odb
+TOP_CTS_INPUTS := flow/top_cts.tcl flow/top_clocks.tcl $(TOP_LATE_COMMON) $(dir $(TILE_LEF))scan_chains.txt $(TOP_BUILD)/3_place.odb
 TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/4_cts.odb
-TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
+TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_clocks.tcl $(dir $(TILE_LEF))scan_chains.txt flow/top_seams.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 TOP_FINISH_INPUTS := flow/top_finish.tcl $(TOP_LATE_COMMON) $(TOP_BUILD)/5_3_eco.odb
 TOP_STREAM_INPUTS := tools/stream_top.tcl flow/common.tcl $(TOP_BUILD)/6_final.odb $(TILE_GDS)
 

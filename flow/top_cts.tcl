@@ -29,17 +29,10 @@ proc note {line} {
   lappend ::results $line
 }
 
-proc pin_of {iterm} {
-  sta::db_to_sta_pin $iterm
-}
-
-proc clock_arrival {iterm} {
-  get_property [pin_of $iterm] arrival_max_rise
-}
-
 proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+source flow/top_clocks.tcl
 
 # clock wires
 # the kit prices clock wires at a lower layer's resistance, while the tree runs on M4 to M7; M5's own
@@ -132,100 +125,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# flop arrivals across the hierarchy
-# The skew across the hierarchy is split by the specification's Clocks section: the memory clock pins 55
-# to 65 ps before the mean arrival at the flops, the top's and the tiles' alike, and no flop more than
-# 25 ps after that mean. A tile's flops count here at its clock pin's arrival plus the tile's own tree,
-# the midpoint of the earliest and latest clock tree paths of the tile's view at a 20 ps slew, and each
-# tile has as many clk flops as its chains hold.
-proc tile_tree_delay {} {
-  set file [open $::env(TILE_LIB)]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "no clk pin in the tile's view $::env(TILE_LIB)"
-  }
-  set delays {}
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
-    set open [string first {values("} $text $at]
-    if {$at < 0 || $open < 0} {
-      error "no ${kind}_clock_tree_path of clk in the tile's view"
-    }
-    set close [string first {"} $text [expr {$open + 8}]]
-    set values [string range $text [expr {$open + 8}] [expr {$close - 1}]]
-    lappend delays [lindex [split $values ,] 3]
-  }
-  expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
-}
 set tile_tree [tile_tree_delay]
-set tile_flops 0
-set chain_file [open [file join [file dirname $::env(TILE_LEF)] scan_chains.txt]]
-foreach line [lrange [split [read $chain_file] \n] 1 end] {
-  if {[llength $line] == 4 && ![string match ring* [lindex $line 0]]} {
-    incr tile_flops [lindex $line 2]
-  }
-}
-close $chain_file
+set tile_flops [tile_flop_count]
 note [format "tile tree %.1f ps at SS, %d clk flops a tile" $tile_tree $tile_flops]
-
-proc top_flop_pins {} {
-  set found {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend found [list [get_property $pin arrival_max_rise] $inst]
-    }
-  }
-  return $found
-}
-
-proc flop_mean {} {
-  set total 0.0
-  set count 0
-  foreach entry [top_flop_pins] {
-    set total [expr {$total + [lindex $entry 0]}]
-    incr count
-  }
-  foreach tile $::tiles {
-    set total [expr {$total + $::tile_flops * ([clock_arrival [$tile findITerm clk]] + $::tile_tree)}]
-    incr count $::tile_flops
-  }
-  expr {$total / $count}
-}
-
-set tune_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
-  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tolerance 2.0
-set late_allowance 4.0
-proc line_head {driver} {
-  set head [$driver findITerm A]
-  while {1} {
-    set source [[$head getNet] getFirstOutput]
-    if {$source eq "NULL" || ![string match *_clock_line* [[$source getInst] getName]]} break
-    set head [[$source getInst] findITerm A]
-  }
-  return $head
-}
-proc best_size {cell pin target} {
-  set best [[$cell getMaster] getName]
-  set best_error [expr {abs([clock_arrival $pin] - $target)}]
-  set best_ok [expr {[clock_arrival $pin] <= $target + $::late_allowance}]
-  foreach master $::tune_cells {
-    replace_cell [$cell getName] $master
-    set arrival [clock_arrival $pin]
-    set ok [expr {$arrival <= $target + $::late_allowance}]
-    set error [expr {abs($arrival - $target)}]
-    if {($ok && !$best_ok) || ($ok == $best_ok && $error < $best_error)} {
-      set best $master
-      set best_error $error
-      set best_ok $ok
-    }
-  }
-  replace_cell [$cell getName] $best
-  return $best_error
-}
 
 # tile clock pins
 # The tree builder clocks the tile pins by the tile's insertion from its view, and the tile flops land
@@ -418,6 +320,7 @@ proc walk_chain {port} {
 }
 
 set chain_buffers {}
+set tail_nets {}
 set restitched {}
 foreach port [$block getBTerms] {
   if {![string match *scan_in* [$port getName]]} continue
@@ -452,13 +355,33 @@ foreach port [$block getBTerms] {
     $pin connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $tail disconnect
-  $tail connect $previous
+  # the scan output gets a buffer of its own from the new last flop; the buffers that drove it before
+  # stay with their flop, since repair may have hung functional loads of that flop on them, and those
+  # that then drive nothing go
+  set output_port [$block findBTerm $scan_out]
+  set old_net [$output_port getNet]
+  set name "[string map {\[ _ \] {}} $scan_out]_tail"
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $output_port disconnect
+  $output_port connect $new_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $new_net
+  set last [[lindex $order end] getBBox]
+  $buffer setLocation [$last xMin] [$last yMin]
+  $buffer setPlacementStatus PLACED
+  lappend tail_nets $old_net
   dict set restitched [$port getName] [list $scan_out [llength $flops] [leaf_changes $flops] [leaf_changes $order]]
 }
 
-# buffers of the old hops that now drive nothing
+# buffers of the old hops and old scan output drivers that now drive nothing
 set removed 0
+foreach net $tail_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend chain_buffers [$driver getInst]
+  }
+}
 set pending [lsort -unique $chain_buffers]
 while {1} {
   set idle {}
@@ -469,18 +392,26 @@ while {1} {
     }
   }
   if {![llength $idle]} break
+  set upstream {}
   foreach inst $idle {
     set net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL"} {
+      set driver [$input_net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend upstream [$driver getInst]
+      }
+    }
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net
     }
     incr removed
   }
-  set pending [lmap inst $pending {
+  set pending [lsort -unique [concat [lmap inst $pending {
     if {$inst in $idle} continue
     set inst
-  }]
+  }] [lmap inst $upstream { if {$inst in $idle} continue; set inst }]]]
 }
 
 # each chain is walked again from its input

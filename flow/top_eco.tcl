@@ -37,6 +37,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# memory clocks on the extracted wires
+# The clock tree stage aims each memory clock at its lead from estimated wires, and extraction moves
+# some of them by up to 8 ps, while the window is 55 to 65 ps before the flop mean. A memory whose lead
+# on the routed wires lies more than 2 ps from 60 ps has its clock driver resized to whichever size
+# lands it nearest; the resized drivers are placed and routed again below.
+source flow/top_clocks.tcl
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemm_tile"} {
+    lappend tiles $inst
+  }
+}
+set tile_tree [tile_tree_delay]
+set tile_flops [tile_flop_count]
+set flop_mean [flop_mean]
+set memory_lead 60.0
+set retuned 0
+foreach driver [$block getInsts] {
+  if {![regexp {_macro_clock\d+$} [$driver getName]]} continue
+  set pin ""
+  foreach load [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      set pin $load
+      break
+    }
+  }
+  if {$pin eq ""} {
+    error "the memory clock driver [$driver getName] drives no memory"
+  }
+  set before_lead [expr {$flop_mean - [clock_arrival $pin]}]
+  if {abs($before_lead - $memory_lead) > $tolerance} {
+    $driver setDoNotTouch 0
+    best_size $driver $pin [expr {$flop_mean - $memory_lead}]
+    $driver setDoNotTouch 1
+    incr retuned
+  }
+  puts [format "eco: memory clock of %s %.1f ps before the flop mean of %.1f ps, now %.1f ps (%s)" \
+    [[$pin getInst] getName] $before_lead $flop_mean [expr {$flop_mean - [clock_arrival $pin]}] [[$driver getMaster] getName]]
+}
+puts "eco: memory clock drivers resized: $retuned"
+
 # repair
 # only new and resized cells may move, so that the rest of the routing stands
 source flow/top_seams.tcl

@@ -224,8 +224,11 @@ set unread {}
 set insertion 0
 set tile_sinks 0
 set arrivals [dict create slow {} fast {}]
+set seen {}
 foreach pin $sinks {
   set name [get_full_name $pin]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
   set class [sink_class $name]
   foreach corner {slow fast} {
     with_output_to_variable text [list report_arrival -scene $corner $pin]
@@ -243,7 +246,7 @@ foreach pin $sinks {
   }
 }
 set read [llength [concat {*}[dict values [dict get $arrivals slow]]]]
-puts "flat_timing: clk sinks found [llength $sinks], read $read"
+puts "flat_timing: clk sinks found [dict size $seen], read $read"
 if {[llength $unread]} {
   puts "flat_timing: [llength $unread] clk sinks have no rising clk arrival at SS, the first [lindex $unread 0]"
   set failed 1
