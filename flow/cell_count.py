@@ -10,7 +10,7 @@ ADDED = [
     ("timing and slew repair", r"(rebuffer|load_slew|max_length|split|wire|gate|clone|remap)\d"),
     ("port buffers", r"(input|output)\d"),
     ("clock tree", r"(clkbuf_|clk_trunk\d|.*_macro_clock(_line)?\d|.*_clk_feed(_delay)?\d|.*_ring_clk_feed\d)"),
-    ("scan chain ends", r".*scan_out.*_buffer$"),
+    ("scan chain ends", r".*scan_out.*_(buffer|tail)$"),
 ]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 BLOCKS = ("fakeram", "fakeregfile", "gemm_tile")
