@@ -251,3 +251,36 @@ The record of each run that decided something is linked in the last column.
      -
      -
      - `release run <release_run.rst>`_
+   * - study-A
+     - gemm
+     - arrangement A of release 1.1 (die 348.192 x 213.300 um) to detailed routing with 1.0's clock stage: 48 shorts left at the north edge
+     - -40.0 (tree), -105.6 (global route)
+     - -185.8 (tree)
+     - +10.4 (tree)
+     - 468 tracks on 448 edges
+     - failed
+     - 14,218 repair, 1,368 hold (tree)
+     -
+     - `floorplan study <floorplan_study.rst>`_
+   * - study-B
+     - gemm
+     - arrangement B of release 1.1 (die 348.192 x 206.550 um) to the ECO with 1.0's clock stage; chosen
+     - -71.7 (tree), -28.8 (ECO)
+     - -247.8 (tree)
+     - +13.4 (ECO)
+     - 2 tracks on 1 edge
+     - 0
+     - 14,100 repair, 1,017 hold (tree)
+     -
+     - `floorplan study <floorplan_study.rst>`_
+   * - clock-1.1
+     - gemm
+     - arrangement B with the trunk, the tile feeds aligned and the memory clocks tuned; skew 77.3 ps; equivalence, slack, clocks, power and drop pass
+     - +3.9 (ECO)
+     - 0
+     - +12.8 (ECO)
+     - 2 tracks on 1 edge
+     - 0
+     - 17,049 / 65,979 (+ 180 / 620 spares)
+     -
+     - `floorplan study <floorplan_study.rst>`_
