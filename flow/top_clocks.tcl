@@ -1,4 +1,4 @@
-# clock helpers shared by the clock tree and ECO stages of the top
+# clock procedures of the top, read by the clock tree and ECO stages
 # They read the timer of the stage that sources them: arrivals of the rising clock edge at the slow
 # corner, with the stage's own parasitics.
 
