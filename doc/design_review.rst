@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it: ordinary operation, limits, errors and mode
-changes, and the budgets. A second reading of the plan added the cases S1 to S3.
+changes, and the budgets. A second reading of the plan added the cases S1 to S3,
+and the reading of the plan's section on release 1.1 (the area recovery of the
+top's outline) added V1 to V3.
 Each row gives the failing case, its severity, the fix taken into the
 specification or the reason for none, and the bench run or flow run that covers
 it. Bench runs are named as in the bench's README.
@@ -140,3 +142,37 @@ it. Bench runs are named as in the bench's README.
        tile's first product. No pin is added.
      - bench ``enables`` and ``ring`` (enable writes inside a tile's
        products)
+   * - V1
+     - high
+     - The 90 ps skew target of release 1.1 fails inside the plan's own windows:
+       a memory clock pin 60 ps before the mean and a port register 30 ps after
+       it already make 90 ps, and any spread among the 14 memory clocks goes
+       over. Release 1.0's 99.8 ps was 60 ps of deliberate lead plus 39.8 ps of
+       the rest, and the tile's tree is frozen.
+     - The 90 ps is split: memory clock pins 55 to 65 ps before the mean flop
+       arrival, no flop more than 25 ps after it (specification, section Clock
+       tree of the top). A changed lead is read again for hold at every memory
+       input at FF.
+     - the flat timing check on the finished top of release 1.1, which judges
+       the skew, the memory leads and the latest flop, reports the arrivals of
+       the top's flops, the port registers, the tile flops and the memory clock
+       pins at SS and FF, and judges hold into every memory input at FF (run
+       records "Floorplan study of release 1.1" and "Release run")
+   * - V2
+     - low
+     - The plan said both that the M7 bands stay and that they move. A band moved
+       in x would put a chip bus laid in a 1.0 band onto tracks that the top now
+       uses, on all 32 engines.
+     - The bands keep their x positions and widths and are only cut to the new
+       height; the integration notes say so.
+     - a comparison of the M7 obstructions and supply pins of the 1.0 and 1.1
+       LEFs in the run record "Release run"
+   * - V3
+     - risk
+     - Arrangement B puts 18 mW of memory power (the eight sum memories and both
+       A slices) into about 115 x 84 um; the drop was not computed.
+     - The drop of the chosen arrangement is run before it is finished.
+     - sign-off's drop check on arrangement B's finished layout in the working
+       build before the release run (1.10% on VDD and 1.42% on VSS, against 2.0%),
+       and again in the release run (run records "Floorplan study of release
+       1.1" and "Release run")

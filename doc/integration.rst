@@ -1,20 +1,83 @@
 Integration notes
 =================
 
-The engine ``gemm`` is a hard macro of 348.192 x 244.620 um in ASAP7. Its eight
-``gemm_tile`` blocks stand in a 2 x 4 array at the southeast corner, and its 14
-SRAM macros and the top's own logic fill an L along the north and west edges. The
-datapath runs on ``clk`` at 1.125 GHz and the register ring on ``ring_clk`` at
-100 MHz. These notes give what the chip needs to place, route, supply, clock,
-reset and test the macro from its hand-off views.
+The engine ``gemm`` is a hard macro of 348.192 x 206.550 um in ASAP7. Its eight
+``gemm_tile`` blocks stand in a 2 x 4 array at the southeast corner, its 14 SRAM
+macros stand in the west leg, and the top's own logic fills an L along the west
+and north edges. The datapath runs on ``clk`` at 1.125 GHz and the register ring on
+``ring_clk`` at 100 MHz. These notes describe release 1.1 of the engine and give
+what the chip needs to place, route, supply, clock, reset and test the macro from
+its hand-off views.
 
-Every figure here comes from the clean build of commit ``a9ac666`` and from the
-hand-off views of that build. Figures marked "views" were read from those views.
-The others were measured by the whole sign-off runs of both levels on the same
-layouts (run ``clean-build-2``) and by the project's own checks, all recorded in
-the run record "Clean build". The release run of release 1.0 (commit
-``43f7ff0``, run record "Release run") built the same layouts and views, byte for
-byte, and measured the same figures.
+Every figure here comes from the release run of release 1.1: commit ``da9143e``,
+built from a fresh clone into an empty build folder (run record "Release run").
+Figures marked "views" were read from the hand-off views of that build. The others
+were measured by the whole sign-off runs of both levels on the same layouts and by
+the project's own checks in the same run.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the top's floorplan and its clock tree (the
+specification's sections Floorplan and Clock tree of the top). In the west leg the
+A slice memories now stand on the south edge, the sum memories and the recombiner
+west of them, the raw and B slice memories above them, and the load unit's strip
+under the north edge. The outline keeps its width and its origin at the southwest
+corner, and the tile array keeps its place from the south and east edges, so the
+north edge comes 38.070 um lower.
+
+==========================================  ======================  ========================
+item                                        release 1.0             release 1.1
+==========================================  ======================  ========================
+outline (um)                                348.192 x 244.620       348.192 x 206.550
+operand pins, north edge (um)               x = 24.972 to 49.740    x = 27.468 to 52.236
+``clk``, ``rst_n``, north edge (um)         x = 140.940, 140.844    x = 140.844, 140.940
+result pins, west edge (um)                 y = 56.364 to 81.132    y = 49.068 to 73.836
+ring pins, west edge (um)                   y = 12.684 to 17.964    y = 12.780 to 17.964
+scan inputs, ``scan_en``, west edge (um)    y = 116.076 to 125.964  y = 77.964 to 87.852 and
+                                                                    175.980 to 182.124
+scan outputs, east edge (um)                y = 16.140 to 186.444   unchanged
+M9 supply straps (um)                       y = 0.531 to 244.089    y = 0.531 to 206.019
+M7 bands                                    eleven of 10.560 um     unchanged, full height
+mean ``clk`` insertion, SS (ps)             340.0                   393.6
+``clk`` clock tree path arcs, SS (ps)       245.2 to 374.4          321.1 to 443.4
+mean ``ring_clk`` insertion, SS (ps)        431.7                   428.4
+``ring_clk`` clock tree path arcs, SS (ps)  399.9 to 458.6          382.3 to 447.9
+skew across the hierarchy (ps)              99.8                    77.3
+static drop of the top, VDD / VSS           1.24% / 1.41%           1.10% / 1.42%
+==========================================  ======================  ========================
+
+Every pin keeps its edge, layer and shape. The operand pins moved 2.496 um (52
+tracks) east and the result pins 7.296 um (152 tracks) south, each group in its old
+order. ``clk`` and ``rst_n`` traded tracks, so ``clk`` stands 0.096 um west of its
+old place. ``ring_clk`` stayed at y = 16.140 um, and 18 other ring pins moved by
+0.096 to 0.768 um, all within y = 12.684 to 17.964 um. The scan inputs now stand in
+four groups, given in the section Outline and pins, and ``scan_en`` moved from
+118.476 to 176.076 um. The scan outputs did not move. ``gemm_pin_order.csv`` gives
+every new position.
+
+The supply pins are the same 32 VDD and 31 VSS M9 straps at the same x positions
+and widths, now ending 0.531 um under the new north edge. The narrow M9 shapes
+stand where they stood in 1.0. The eleven M7 bands keep their x positions and
+widths and reach the new north edge, so a chip bus laid in a band over release 1.0
+lands on free tracks over release 1.1. The top's M7 obstructions in the LEF are
+the same twelve rectangles, cut to the new height.
+
+The top's ``clk`` tree now grows from a trunk buffer at the die's mid-height, each
+tile's clock feed is delayed to land its flops at the mean arrival of the top's
+flops (those of tile column 0 8 ps later), and every memory clock arrives 55 to 65
+ps before that mean. The mean insertion of ``clk`` at SS rose by 53.6 ps, so the
+chip's tree must reach the ``clk`` pin that much earlier than for release 1.0, and
+every ``clk`` arc of the Liberty views changed (section Clocks). The mean insertion
+of ``ring_clk`` fell by 3.3 ps.
+
+The RTL, the function, the names and directions of the ports, the constraints and
+port budgets, the resets, the modes, the scan chains with their lengths and
+polarities, the supply plan and the shares of the drop limit are those of release
+1.0. The hand-off SDC files give the same clocks, port delays and exceptions, and
+differ only in the register that each port delay names with ``-reference_pin``. The
+tile's hand-off views (abstract, netlist, extraction, timing views and pin order)
+are the same files, byte for byte, as those of release 1.0.
 
 Hand-off views
 --------------
@@ -77,7 +140,7 @@ mean, so any timer that reads the netlist and its parasitics can read them.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 348.192 x 244.620 um with its origin at the
+The outline is a rectangle of 348.192 x 206.550 um with its origin at the
 southwest corner (views). The 587 signal pins are rectangles of 0.084 x 0.024 um on
 M4 on the west and east edges and 0.024 x 0.084 um on M5 on the north edge, each
 touching the edge. The south edge has no pin. Positions below are pin centres,
@@ -88,26 +151,32 @@ apart, and the order of every pin is in ``gemm_pin_order.csv``.
 ========================  ========================================================  =====  =====  ==================
 interface                 pins                                                      edge   layer  position (um)
 ========================  ========================================================  =====  =====  ==================
-operand stream            ``op_tdata[127:0]``, bit 0 westmost                       north  M5     24.972 to 37.164
-operand stream            ``op_tvalid``, ``op_tlast``, ``op_tready``                north  M5     37.260 to 37.452
-operand stream            ``op_tdata[255:128]``                                     north  M5     37.548 to 49.740
-result stream             ``res_tready``, ``res_tvalid``, ``res_tlast``             west   M4     56.364 to 56.556
-result stream             ``res_tdata[255:0]``, bit 0 southmost                     west   M4     56.652 to 81.132
-ring                      ``ring_out_data[15:0]``                                   west   M4     12.684 to 16.044
+operand stream            ``op_tdata[127:0]``, bit 0 westmost                       north  M5     27.468 to 39.660
+operand stream            ``op_tvalid``, ``op_tlast``, ``op_tready``                north  M5     39.756 to 39.948
+operand stream            ``op_tdata[255:128]``                                     north  M5     40.044 to 52.236
+result stream             ``res_tready``, ``res_tvalid``, ``res_tlast``             west   M4     49.068 to 49.260
+result stream             ``res_tdata[255:0]``, bit 0 southmost                     west   M4     49.356 to 73.836
+ring                      ``ring_out_data[15:0]``                                   west   M4     12.780 to 15.660
 ring                      ``ring_in_data[15:0]``, ``ring_in_valid``,                west   M4     16.236 to 17.964
                           ``ring_out_valid``
-scan inputs               ``ring_scan_in[2:0]``, ``scan_in[11:3]``                  west   M4     116.076 to 117.132
-scan inputs               ``scan_en``                                               west   M4     118.476
-scan inputs               ``scan_in[2:0]``                                          west   M4     125.772 to 125.964
+scan inputs, lower group  ``ring_scan_in[1]``, ``scan_in[11:5]``,                   west   M4     77.964 to 78.732
+                          ``ring_scan_in[2]``
+scan inputs, lower group  ``scan_in[4:2]``, ``ring_scan_in[0]``                     west   M4     87.564 to 87.852
+scan inputs, upper group  ``scan_in[1]``, ``scan_en``                               west   M4     175.980, 176.076
+scan inputs, upper group  ``scan_in[0]``                                            west   M4     182.124
 scan outputs, tile row 1  ``scan_out[7:4]``, ``ring_scan_out[1]``                   east   M4     16.140 to 88.668
 scan outputs, tile row 0  ``scan_out[3:0]``, ``ring_scan_out[0]``                   east   M4     109.644 to 182.172
 scan outputs, the top     ``scan_out[11:8]``, ``ring_scan_out[2]``                  east   M4     186.060 to 186.444
-clocks and resets         ``clk``, ``rst_n``                                        north  M5     140.940, 140.844
-clocks and resets         ``ring_clk``, ``ring_rst_n``                              west   M4     16.140, 17.292
+clocks and resets         ``clk``, ``rst_n``                                        north  M5     140.844, 140.940
+clocks and resets         ``ring_clk``, ``ring_rst_n``                              west   M4     16.140, 16.524
 ========================  ========================================================  =====  =====  ==================
 
-Each scan output of a tile row leaves the east edge on the track of the tile pin
-that drives it, so its outputs are spread over the height of that row.
+The scan inputs of the chains through tile row 0 whose tile pins lie nearer the load
+unit's strip (``scan_in[0]`` and ``scan_in[1]``) enter with ``scan_en`` in that
+strip's part of the west edge, above the raw memories. The other scan inputs enter
+just below the raw memories. Each scan output of a tile row leaves the east edge on
+the track of the tile pin that drives it, so its outputs are spread over the height
+of that row.
 
 Routing layers and blockages
 ----------------------------
@@ -126,16 +195,16 @@ M9         supply straps, 1.6 um wide, running north to south, which are the
 =========  =====================================================================
 
 The sign-off run found no signal net above M7 and no supply net above M9 (run
-record "Clean build").
+record "Release run").
 
 One third of the M7 tracks over the macro are kept free for the chip's buses. The
 floorplan places eleven M7 routing blockages, each 10.560 um wide and the full
 height of the macro, one in the middle of every 31.616 um period. M7 is vertical,
 with tracks at x = 0.016 + 0.064 n um, so each band holds 165 tracks, and the bands
 hold 1,815 of the 5,441 M7 tracks (33.4%). In the routed layout of the same build
-no M7 wire or via of the macro lies in a band, and the nearest supply stack stands
-0.3 um outside one. M8 supply straps cross over the bands, and no M9 strap stands
-above them.
+no M7 wire or via of the macro lies in a band: the nearest signal wire stands
+0.080 um outside one and the nearest supply stack 0.300 um. M8 supply straps cross
+over the bands, and no M9 strap stands above them.
 
 ====  ==============  ==============  ============
 band  x from (um)     x to (um)       M7 tracks n
@@ -162,7 +231,7 @@ Supply
 ------
 
 The supply pins are the M9 straps of the macro's grid. Every strap is 1.6 um wide
-and runs north to south from y = 0.531 to 244.089 um. Six straps stand in each space
+and runs north to south from y = 0.531 to 206.019 um. Six straps stand in each space
 between two bands and three east of the last band, alternating VDD and VSS 3.771 um
 apart, and the pattern repeats every 31.616 um (views):
 
@@ -176,34 +245,40 @@ VSS   31      25.911, 33.454 and 40.996, plus multiples of 31.616 within the die
 ====  ======  ===================================================================
 
 No strap stands west of the first band. The LEF also lists 14 narrow VDD shapes
-(0.040 um wide at x = 245.296 um) and 12 narrow VSS shapes (0.050 um wide at
-x = 343.931 um) as pin shapes. The chip's grid should join the 1.6 um straps only.
+(0.040 um wide at x = 245.296 um, from y = 0.531 to 189.012 um) and 12 narrow VSS
+shapes (0.050 um wide at x = 343.931 um, from y = 0.531 to 181.812 um) as pin
+shapes, the same as in release 1.0. The chip's grid should join the 1.6 um straps
+only.
 
 Inside, the M9 straps feed M8 straps and stacks down to the M6 straps, which reach
 the cells' rails through M5, the memories through M5 straps of their own, and the
 tiles through their M6 supply pins.
 
-The engine's limit of 3% static drop on each rail is shared between its levels,
-with 1.0% inside a tile and 2.0% in the top, each measured with the supply pins of its
-level held at the ideal supply. Since the drops of the two levels add, the
-engine's worst drop is at most their sum. The drop that the chip's own grid adds
-before the M9 pins is not part of these figures.
+The engine's limit of 3% static drop on each rail is shared between its levels, with
+1.0% inside a tile and 2.0% in the top, each measured with the supply pins of its
+level held at the ideal supply. Since the drops of the two levels add, the engine's
+worst drop is at most their sum. The drop that the chip's own grid adds before the
+M9 pins is not part of these figures.
 
-=====  ======  ==================  ==================  ========================================  =================
-level  limit   VDD                 VSS                 worst place                               run record
-=====  ======  ==================  ==================  ========================================  =================
-top    2.0%    1.24% (8.69 mV)     1.41% (9.85 mV)     sum memory ``u_recombiner.u_sum[5]`` at   "Clean build"
-                                                       (109.904, 14.496) um
-tile   1.0%    0.32% (2.23 mV)     0.30% (2.12 mV)     clock buffers at (18.3, 41.9) um (VDD)    "Clean build"
+=====  ======  ==================  ==================  ==========================================  =================
+level  limit   VDD                 VSS                 worst place                                 run record
+=====  ======  ==================  ==================  ==========================================  =================
+top    2.0%    1.10% (7.73 mV)     1.42% (9.92 mV)     sum memories ``u_recombiner.u_sum[5]`` at   "Release run"
+                                                       (49.464, 54.480) um (VDD) and
+                                                       ``u_recombiner.u_sum[1]`` at
+                                                       (49.464, 14.496) um (VSS)
+tile   1.0%    0.32% (2.23 mV)     0.30% (2.12 mV)     clock buffers at (18.3, 41.9) um (VDD)      "Release run"
                                                        and (21.4, 57.2) um (VSS) in the tile
-=====  ======  ==================  ==================  ========================================  =================
+=====  ======  ==================  ==================  ==========================================  =================
 
 The top's analysis holds every M9 pin shape at the ideal supply over its whole
-length and counts each tile at the 6.76 mW of its own run. The chip's grid must
-therefore join every strap of both nets along its length (for example with straps
-on the Pad layer crossing them at the chip's pitch), because a strap fed at one end
-only adds drop that these figures do not contain. The memories' currents are
-estimates, so both drop figures are estimates too.
+length, the narrow shapes included (46 VDD and 43 VSS shapes), and counts each tile
+at the 6.76 mW of its own run. The chip's grid must therefore join every strap of
+both nets along its length (for example with straps on the Pad layer crossing them
+at the chip's pitch), because a strap fed at one end only adds drop that these
+figures do not contain. How much the drop would rise with the narrow shapes left
+unjoined was not measured. The memories' currents are estimates, so both drop
+figures are estimates too.
 
 Clocks
 ------
@@ -219,20 +294,42 @@ Both clocks are constrained with 27 ps of setup and 8 ps of hold uncertainty and
 5% OCV on cells and nets. Each clock has its own tree inside the macro. The
 insertion from the clock pin to the registers, measured by sign-off as the mean
 arrival at the top's registers with the pins driven by BUFx2_ASAP7_75t_R, is
-(run record "Clean build"):
+(run record "Release run"):
 
 =================================================  ========  ========  ========
 figure                                             SS        TT        FF
 =================================================  ========  ========  ========
-``clk``, mean arrival at the top's registers       340.0 ps  256.6 ps  209.3 ps
-``ring_clk``, mean arrival at the top's registers  431.7 ps  338.6 ps  284.8 ps
+``clk``, mean arrival at the top's registers       393.6 ps  301.6 ps  249.4 ps
+``ring_clk``, mean arrival at the top's registers  428.4 ps  330.0 ps  273.3 ps
 =================================================  ========  ========  ========
 
-The skew among the top's registers is 27.1 ps, and at SS the port registers lie
-within 8.1 ps (``clk``) and 6.7 ps (``ring_clk``) of the mean. Timed flat with the
-tiles' netlists, the latest arrival at any of the 22,512 tile flops is 362.3 ps
-and the skew over all 36,615 sinks of ``clk`` is 99.8 ps, against a limit of
-100 ps (run record "Clean build", project's checks).
+The skew among the top's registers is 26.6 ps, and at SS the port registers lie
+within 12.5 ps (``clk``) and 3.0 ps (``ring_clk``) of the mean.
+
+The ``clk`` tree of the top grows from a BUFx24 at the die's mid-height, and
+delay buffers on the tiles' clock feeds land the tile flops at the mean arrival of
+the top's flops, those of tile column 0 8 ps later (the specification's section
+Clock tree of the top). Timed flat with the tiles' netlists, each sink taken midway
+between its early and late arrival, the arrivals of ``clk`` are (run record
+"Release run", project's checks):
+
+=================  ======  ======================  ======================
+sinks of ``clk``   count   SS, range (mean), ps    FF, range (mean), ps
+=================  ======  ======================  ======================
+the top's flops    12,240  376.0 to 403.0 (387.5)  233.8 to 253.9 (243.3)
+port registers     1,827   375.4 to 396.0 (382.1)  234.0 to 250.4 (244.1)
+tile flops         22,512  385.7 to 405.6 (394.7)  241.2 to 260.4 (252.4)
+memory clock pins  22      328.4 to 335.6 (332.2)  204.0 to 215.7 (207.2)
+=================  ======  ======================  ======================
+
+The port registers here are the top's registers that a port reaches or that reach a
+port. Because these arrivals are taken midway and on the flat netlist, they differ a
+little from sign-off's means above. The mean over all 36,579 flops is 391.6 ps at SS
+and 248.9 ps at FF. At SS every memory clock pin arrives 56.0 to 63.3 ps before that
+mean, and no flop later than 14.0 ps after it. The skew over all 36,601 sinks of
+``clk`` is 77.3 ps, against the limit of 90 ps of release 1.1, and the latest late
+arrival at any tile flop is 437.0 ps, against the limit of 595 ps. The worst hold
+slack into a memory input is +22.4 ps at FF.
 
 The Liberty views carry the trees inside their arcs. Every arc counts from the edge
 at the clock pin, so clock-to-output includes the insertion, and at an input the
@@ -247,24 +344,24 @@ must not add a clock latency of its own for the macro on top of the views. Read 
 ===========================================  ================  ================  ================
 arc                                          SS                TT                FF
 ===========================================  ================  ================  ================
-``clk`` clock tree path, min to max          245.2 to 374.4    189.0 to 287.6    155.7 to 236.4
-``ring_clk`` clock tree path, min to max     399.9 to 458.6    315.2 to 362.4    264.9 to 306.6
-operand inputs, worst setup / hold           -41.4 / 184.9     -58.8 / 152.7     -63.0 / 139.3
-``res_tready``, setup / hold                 132.6 / 192.5     75.5 / 157.2      51.9 / 136.1
-result outputs, clock to output              474.0 to 600.0    350.1 to 433.4    278.0 to 337.7
-``op_tready``, clock to output               496.5 to 522.9    366.4 to 382.2    290.5 to 302.7
-ring inputs, worst setup / hold              58.6 / 304.4      -5.4 / 251.7      -37.6 / 219.3
-ring outputs, clock to output                546.7 to 805.2    418.4 to 584.0    343.4 to 457.5
+``clk`` clock tree path, min to max          321.1 to 443.4    246.3 to 339.4    202.5 to 285.8
+``ring_clk`` clock tree path, min to max     382.3 to 447.9    299.8 to 343.7    251.8 to 285.1
+operand inputs, worst setup / hold           -86.9 / 263.6     -98.6 / 214.3     -99.2 / 190.1
+``res_tready``, setup / hold                 78.3 / 253.7      26.6 / 202.2      14.1 / 174.1
+result outputs, clock to output              514.5 to 675.6    383.8 to 485.2    308.7 to 376.8
+``op_tready``, clock to output               545.5 to 574.8    405.4 to 423.2    323.4 to 336.2
+ring inputs, worst setup / hold              14.0 / 317.7      -29.8 / 253.5     -52.8 / 214.7
+ring outputs, clock to output                541.1 to 786.4    405.1 to 567.8    326.1 to 442.4
 ===========================================  ================  ================  ================
 
 Values are in ps. Operand inputs are ``op_tdata``, ``op_tvalid`` and ``op_tlast``,
 result outputs ``res_tdata``, ``res_tvalid`` and ``res_tlast``. A clock-to-output
 range runs from the earliest early arc to the latest late arc over the pins.
 
-Because the registers stand about 340 ps (``clk``) and 430 ps (``ring_clk``)
+Because the registers stand about 390 ps (``clk``) and 430 ps (``ring_clk``)
 behind the clock pins at SS, the chip's tree must reach each pin that much ahead of
 the chip registers that exchange data with the engine. If a pin is balanced with
-those registers instead, the input hold arcs (up to 304 ps at SS) fail.
+those registers instead, the input hold arcs (up to 318 ps at SS) fail.
 
 Port budgets
 ------------
@@ -274,7 +371,7 @@ maximum input delay is the latest time after that edge at which an input may
 change, and the maximum output delay is the time before the next edge by which the
 chip needs an output. A minimum delay of 0 means that an input may change, and an
 output will change, as early as that edge. Every budget below is met in the
-sign-off run (run record "Clean build").
+sign-off run (run record "Release run").
 
 =====================================  =====  ========  ==============  ==============
 ports                                  mode   clock     input delay,    output delay,
@@ -293,6 +390,11 @@ Of the 889 ps of ``clk``, the operand stream thus leaves 889 - 445 - 27 = 417 ps
 to the engine between pin and register, and the result stream 889 - 355 - 27 =
 507 ps. The constraints drive every input from BUFx2_ASAP7_75t_R and load every
 output with 5 fF.
+
+The tightest budget is that of ``scan_in[2]`` in ``func``, whose path into tile
+(0, 0) meets setup at SS with +4.2 ps in sign-off, where the tiles are timed by
+their Liberty views, and with 0.0 ps in the flat timing of the whole engine (run
+record "Release run", project's checks).
 
 ``rst_n`` and ``ring_rst_n`` have no budget. Their wires to the synchronizers are
 bounded to 889 ps inside the macro and have no hold check, so they may change at
@@ -341,7 +443,7 @@ section Resets):
   the rise.
 
 The bench runs ``reset_core``, ``reset_ring`` and ``reset_min`` passed in the
-sign-off run (run record "Clean build").
+sign-off run, on the RTL and on the netlists (run record "Release run").
 
 Modes and scan chains
 ---------------------
@@ -376,13 +478,14 @@ complement of the bit shifted in at its input. Every chain holds registers of on
 clock only, shifts on the rising edge and has no lockup latch, so the ``clk``
 chains shift on ``clk`` and the ``ring_clk`` chains on ``ring_clk``, both at up to
 100 MHz. ``scan_en`` reaches every scan register through a buffer tree inside the
-macro. At SS no transition at a scan register is slower than 141 ps, the slowest
-that sign-off found on any pin (run record "Clean build").
+macro. At SS the slowest transition that sign-off found on any pin is 154.8 ps
+(at a tile's ring input), so no transition at a scan register is slower (run
+record "Release run").
 
-In ``shift`` the worst setup slack is +697.7 ps at SS and the worst hold slack
-+13.4 ps at FF (run record "Clean build"). The scan shift simulation of the
+In ``shift`` the worst setup slack is +685.0 ps at SS and the worst hold slack
++12.7 ps at FF (run record "Release run"). The scan shift simulation of the
 finished netlists passed 64 bits through each of the 15 chains with the polarity
-above (run record "Clean build", project's checks). After ``shift`` the state of
+above (run record "Release run", project's checks). After ``shift`` the state of
 every register is undefined, and both resets must be applied at their minimum
 lengths before the engine is used.
 
@@ -395,8 +498,8 @@ on the track of its west partner and every south pin on that of its north partne
 ``clk`` and ``ring_clk`` enter on the north edge at x = 22.092 and 21.564 um. The
 supply pins are 16 VDD and 16 VSS straps on M6, 0.288 um wide, 5.4 um apart and
 running from x = 0.540 to 43.308 um. The LEF obstructs the whole outline on M1 to
-M6. The mean insertion at the tile's registers is 159 ps at SS (run record "Clean
-build"), and the tile's Liberty views carry it as the top's views do. In the
+M6. The mean insertion at the tile's registers is 159 ps at SS (run record
+"Release run"), and the tile's Liberty views carry it as the top's views do. In the
 tile's views ``scan_en_out`` has no arc, although it follows ``scan_en_in``
 through buffers.
 
@@ -409,9 +512,9 @@ following figures rest on them and are estimates:
 - the timing of every path that touches a memory at SS and FF, where the typical
   view stands under a 10% derate, and with it the slow and fast Liberty views of
   the macro,
-- the power of the memories, and with it the total of 171.8 mW at TT on the
+- the power of the memories, and with it the total of 172.1 mW at TT on the
   bench's sustained workload, of which 154.6 mW lie in the memories and tiles
-  (run record "Clean build"),
+  (run record "Release run"),
 - the static drop of both rails.
 
 The following were not checked, or only in part:
@@ -420,13 +523,14 @@ The following were not checked, or only in part:
   pins. The kit has no LVS deck, so LVS traced the metal and vias to the cells'
   pins and extracted no device, and at the top it traced the tiles to their pins
   only.
-- Each DRC run judges one fifth of the die's 875 windows. On the layouts of this
-  build the whole run's draw and the draws with seeds 3 to 9 passed, and together
-  they reached about 375 windows (run records "Clean build" and "Release run");
-  the other 500 or so were judged by no draw. Seeds 1 and 2 passed on an earlier
-  layout of the top. Markers in the deck's rules that stock blocks also break
-  were not judged, among them M9 spacing markers at the gaps between the narrow
-  VDD and VSS shapes.
+- Each DRC run judges one fifth of the die's windows, 147 of the top's 735. On the
+  layout of this build the sign-off run's draw and the draws with seeds 3 to 5
+  passed. Placed by the centres of their drawn shapes, the four draws overlap and
+  together reached about 250 windows, so about 485 were judged by no draw (run
+  record "Release run"). The draws on the layouts of release 1.0 do not apply, since
+  the top of release 1.1 is a different layout. Markers in the deck's rules that
+  stock blocks also break were not judged, among them M9 spacing markers at the
+  gaps between the narrow VDD and VSS shapes.
 - Equivalence of the netlist with the RTL was proved with ``scan_en`` = 0 only.
 - The top was timed with the tiles' Liberty views. Paths inside a tile are judged
   by the tile's run and by the flat check of the seams.
@@ -457,18 +561,20 @@ tie    ``TIELOx1_ASAP7_75t_R``  1
 The groups are placed after global placement on a regular grid over the rows where
 standard cells may stand, one group in each grid cell that has room for it, at the
 free place nearest the cell's centre. Memories, tiles, blockages and the channels
-between tiles hold none. In the finished layouts (run record "Clean build"):
+between tiles hold none. In the finished layouts (run record "Release run"):
 
 =========  ====================  ======  =====  =====================  ==================
 level      grid pitch            groups  gates  share of own cells     farthest register
 =========  ====================  ======  =====  =====================  ==================
 gemm_tile  14.256 x 14.040 um    18      162    0.95% of 17,049        13.8 um
-gemm       27.540 x 27.540 um    75      675    1.07% of 63,283        27.4 um
+gemm       27.540 x 27.540 um    62      558    0.85% of 65,979        26.7 um
 =========  ====================  ======  =====  =====================  ==================
 
 The distance to the farthest register is taken from its centre to the centre of
-its nearest group, along x plus y. With its eight tiles the engine holds 1,971
-spare gates.
+its nearest group, along x plus y. The top's grid has 13 x 8 cells, of which 62
+have room for a group, so the top holds 558 spare gates and, with the tie cells,
+620 spare cells. With its eight tiles the engine holds 1,854 spare gates and 2,060
+spare cells.
 
 A gate is named ``spare_<group>_<kind>_<n>`` (``spare_12_nand2_1``), the group's
 tie cell ``spare_<group>_tie`` and its tie net ``spare_<group>_low``. Groups are

@@ -12,7 +12,9 @@ array. The ports, stream formats and registers are given in the interface
 document; this document gives the function, the units and their timing, the
 memories, the clocks and resets, and the floorplan.
 
-This document describes version 1.0 of the engine.
+This document describes version 1.1 of the engine. Version 1.1 changes the top's
+floorplan and clock tree only (sections Clock tree of the top and Floorplan): the
+function, the ports, the tile and the RTL are those of version 1.0.
 
 ``TILE_ROWS``, the MAC rows per tile, is a constant of the package ``gemm_pkg``
 and is 8. It may lie between 6 and 8 and is never overridden at an instance.
@@ -278,6 +280,30 @@ on every MAC row, the shadow lanes, the feeders, the splitter, the recombiner, t
 rounder and the ring nodes. Each gate is also open while its domain's reset is
 asserted, so a synchronous reset reaches every register behind it.
 
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The skew across the hierarchy is the spread of the ``clk`` arrivals at SS over
+every flop of both levels and the 14 memories' clock pins, each taken midway
+between its early and late arrival. It is at most 100 ps, and from version 1.1 at
+most 90 ps, which leaves 10 ps for later changes. The 90 ps is split into parts
+that add up: every memory clock pin arrives 55 to 65 ps before the mean arrival at
+the flops (the top's own, the port registers and the tile flops alike), and no flop
+more than 25 ps after that mean. The lead keeps the memories' inputs, each with a
+50 ps hold check, out of hold repair, so hold into every memory input is read at FF
+whenever the lead changes. The tile's own tree is frozen with its layout.
+
+The top's tree grows from a BUFx24 in the feeder gap at the die's mid-height, which
+takes every load of the clock pin. Each tile clock pin has a feed buffer just north
+of it, and a delay buffer ahead of the feed lands the tile's flops at the mean
+arrival of the top's flops, those of tile column 0 8 ps later, since their scan
+inputs cross the west leg on a port budget. Each memory has a clock driver of its
+own, hung on the register tree at a net early enough and followed by line buffers,
+sized to land its clock 61 ps before the flop mean as the tree stage estimates it;
+on the routed wires the ECO resizes any driver whose lead lies more than 2 ps from
+60 ps. The project's flat timing check judges the skew, the leads and the latest
+flop, and reports the arrivals of each class at SS and FF.
+
 Modes
 ~~~~~
 
@@ -355,29 +381,34 @@ cycle (about 9,300 cells a lane); the rounder's two seven-stage lanes take about
 
 The planned size of each level is the measured one. Placed cells are counted
 without fill, tap, decap and spare cells, the same way at both levels
-(``make cell-count``, run record "Clean build"):
+(``make cell-count``). Version 1.1 changes only the top's layout; its figures come
+from the release run of version 1.1, those of 1.0 from its release build, both
+counted by the classes of version 1.1, which count the memory clock lines as clock
+tree cells (1.0's records counted its ten among the synthesized cells):
 
-==============================  ========  ========  ===============
-cells                           tile      top       engine, with
-                                                    eight tiles
-==============================  ========  ========  ===============
-from synthesis                  14,727    45,893    163,709
-port buffers                    436       555       4,043
-clock tree                      109       766       1,638
-timing and slew repair          588       13,769    18,473
-hold buffers                    1,189     2,300     11,812
-placed cells                    17,049    63,283    199,675
-==============================  ========  ========  ===============
+==============================  ========  ===============  ===============
+cells                           tile      top, 1.1 (1.0)   engine, 1.1
+                                                           (1.0)
+==============================  ========  ===============  ===============
+from synthesis                  14,727    44,866 (45,883)  162,682
+                                                           (163,699)
+port buffers                    436       546 (555)        4,034 (4,043)
+clock tree                      109       534 (776)        1,406 (1,648)
+timing and slew repair          588       17,088 (13,769)  21,792 (18,473)
+hold buffers                    1,189     2,945 (2,300)    12,457 (11,812)
+placed cells                    17,049    65,979 (63,283)  202,371
+                                                           (199,675)
+==============================  ========  ===============  ===============
 
 The synthesis row holds the tie cells and the buffers at the ends of the scan
-chains. The engine has about 200,000 placed cells, near the estimate of 208,000.
+chains. The engine has about 202,000 placed cells, near the estimate of 208,000.
 The sign-off command's figure for all levels counts something else: the
 synthesized cells of the top's own logic and of eight tiles with buffers and tie
-cells left out, 164,213 (45,229 + 8 x 14,873) in the clean build. It read 164,381
-before the spare cells, since the top is synthesized against the tile's timing
-view and gave 45,397 cells then. The placed count is higher by the cells that the
-layout adds, chiefly the top's repair buffers on the long nets of the west leg
-and the hold buffers of both levels.
+cells left out, 164,213 (45,229 + 8 x 14,873) in the clean build of 1.0. The placed
+count is higher by the cells that the layout adds, chiefly the top's repair buffers
+on the long nets of the west leg and the hold buffers of both levels. Version 1.1
+packs the same logic into a smaller outline, and the top's repair cells rose by
+3,319 and its hold buffers by 645 (run record "Floorplan study of release 1.1").
 
 Floorplan
 ---------
@@ -389,24 +420,43 @@ south pins on their north partners' M5 tracks; ``clk`` and ``ring_clk`` enter at
 the middle of the north edge. The tile routes on M1 to M6, with rails on M1 and
 M2, straps on M5 and M6 and its supply pins on M6.
 
-The top's die is 348.2 x 244.6 um. The tiles stand in R0 at the southeast corner,
-5.4 um apart in a row, 8.2 um between the rows, and 5.4 um and 5.2 um from the
-east and south edges, so each channel holds only the straight nets between paired
-pins. The west leg holds, north to south, the load unit and the raw memories
-(facing each other across a 15 um channel), the splitters with the B slice
-memories, the A slice memories facing each other across a 25 um channel that
-opens onto the west edges of tiles (0, 0) and (1, 0), and the recombiner with the
-eight sum memories along the south edge, each lane's two halves facing each other.
-The B feeder stages are held in a region above their tile column. Its height is set
-by the west leg's memories; the strip above the array is therefore about 61 um
-tall, more than the plan's 30 um. Operand pins are on the north edge; result, ring
-and scan input pins on the west edge; scan outputs on the east edge, on the tracks
-of the tile pins that drive them. Eleven routing blockages in bands keep 33.4% of
-the M7 tracks free for the chip's buses. The grid has straps on M5, M6, M8 and M9, and
-each memory has M5 straps of its own joined to M6. Six M9 straps stand in each
-space between two bands and carry the supply pins, and the stacks from M6 to M9,
-those onto the tiles' M6 supply pins among them, stand outside the bands. The
-top's share of the static drop is 2.0% of the supply, and the tile's 1.0%.
+The top's die is 348.192 x 206.550 um (71,919.1 um2) from version 1.1; version 1.0's
+was 348.192 x 244.620 um (85,174.7 um2). The tiles stand in R0 at the southeast
+corner, 5.4 um apart in a row, 8.2 um between the rows, and 5.4 um and 5.2 um from
+the east and south edges, so each channel holds only the straight nets between
+paired pins. The west leg holds, from the south edge up: the A slice memories on
+the south edge, facing each other across a 25 um channel that holds the A lane's
+writes and the A feeder and opens east onto tile (1, 0); 5.4 um above them, the raw
+memories (facing each other across a 15 um channel) beside the B slice memories,
+whose channel holds the B lane; and the load unit's strip, 32 um under the north
+edge, beneath the operand pins. West of the A slices the eight sum memories stand
+in two rows of two lanes, each lane's two halves facing each other across the
+channel where the recombiner reads and writes that lane, and the rounder keeps the
+west edge beside the result pins. The die's height is that of the tile array with
+a 22 um strip above it, which holds the B feeder stages, each in a region above its
+tile column, and the clock feeds of tile row 0. Version 1.0 stacked the sum
+memories and the recombiner under the A slices, and the leg's stack set a height
+of 244.6 um; the plan's arrangement that moved the load unit over tile column 0
+instead was laid out too and failed detailed routing (run record "Floorplan study
+of release 1.1").
+
+Operand pins are on the north edge over the raw memories, the clock and reset pins
+on the north edge over the feeder gap; result, ring and scan input pins on the west
+edge, the scan inputs of the chains through tile row 0 that lie nearer the load
+unit's strip in that strip's part of the edge and the others in the band gap; scan
+outputs on the east edge, on the tracks of the tile pins that drive them. Eleven
+routing blockages in bands keep 33.4% of the M7 tracks free for the chip's buses;
+they keep the x positions and widths of version 1.0 and only end at the new height.
+The grid has straps on M5, M6, M8 and M9, and each memory has M5 straps of its own
+joined to M6. Six M9 straps stand in each space between two bands and carry the
+supply pins, and the stacks from M6 to M9, those onto the tiles' M6 supply pins
+among them, stand outside the bands. The top's share of the static drop is 2.0% of
+the supply, and the tile's 1.0%.
+
+Targets of version 1.1: a die area of the top of at most 76,650 um2, 10% under
+version 1.0's (the locked goal of 85,175 um2 stays the ceiling); the skew across the
+hierarchy at most 90 ps, split as the section Clock tree of the top gives; and every
+target of version 1.0 still met at both levels.
 
 Both levels carry spare gates for metal-only changes. They stand in identical
 groups of nine RVT gates (two NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AO21x1
@@ -414,14 +464,14 @@ and one OA21x2) beside one TIELOx1, which ties every input of its group low, and
 their outputs are open. The groups are placed after global placement on a grid
 over the rows where standard cells may stand, one group in every grid cell that
 has room for it. The tile's grid divides its core into 3 x 6 cells of 14.256 x
-14.04 um and holds 18 groups. The top's grid has a pitch of 27.54 um, and 75 of
-its cells have room for a group in the west leg, the north strip and the east
-margin, never over a memory, a tile, a blockage or a channel between tiles. That
-makes 162 spare gates in the tile and 675 in the top, about 1% of each level's
-own cells. No register of the finished tile lies farther than 13.8 um from a
-group, and none of the finished top farther than 27.4 um, measured as the sum of
-the distances along x and y (run record "Clean build"). There are no spare
-flip-flops.
+14.04 um and holds 18 groups. The top's grid has a pitch of 27.54 um, and in
+version 1.1 62 of its cells (75 in 1.0) have room for a group in the west leg, the
+strip above the array and the east margin, never over a memory, a tile, a blockage
+or a channel between tiles. That makes 162 spare gates in the tile and 558 in the
+top, about 1% of each level's own cells. No register of the finished tile lies
+farther than 13.8 um from a group (run record "Clean build"), and none of the
+finished top of version 1.1 farther than 26.7 um, measured as the sum of the
+distances along x and y (run record "Release run"). There are no spare flip-flops.
 
 
 RTL freeze
@@ -431,11 +481,15 @@ The RTL is frozen at commit ``657ffbb``, the last change to ``rtl/``; both level
 pass sign-off built from it. A later change to the RTL needs a reason from a
 report, a review or a failing test.
 
-At freeze the top's die outline is 348.192 x 244.620 um, with a core of
-346.464 x 243.540 um. The outline is set by the tile array and the memories of the
-west leg rather than by a utilization target. In the finished layout the memories
-and tiles take 43,005 um2 and the standard cells 9,781 um2, which fill 62.9% of
-the core (run record "Clean build"). The tile's die is 43.848 x 85.320 um, from
-60% utilization at the floorplan, and the finished tile fills 72.3% of its core.
-The locked goals hold the die areas to 85,175 um2 and 3,742 um2, which the outlines
-meet at 85,174.7 um2 and 3,741.1 um2.
+At freeze the top's die outline was 348.192 x 244.620 um, with a core of
+346.464 x 243.540 um, set by the tile array and the memories of the west leg rather
+than by a utilization target; the finished layout of version 1.0 filled 62.9% of
+that core (run record "Clean build"). Version 1.1 keeps the RTL and the tile and
+changes the outline to 348.192 x 206.550 um, with a core of 346.464 x 205.470 um,
+set by the tile array with the strip above it. In its finished layout the memories
+and tiles take 43,005 um2 and the standard cells 9,980 um2, which fill 74.7% of
+the core (run record "Release run"). The tile's die is 43.848 x 85.320 um, from 60%
+utilization at the floorplan, and the finished tile fills 72.3% of its core. The
+locked goals hold the die areas to 85,175 um2 and 3,742 um2; the outlines of
+version 1.1 meet them at 71,919.1 um2 and 3,741.1 um2, and the top meets the target
+of version 1.1, 76,650 um2.
