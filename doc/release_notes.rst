@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Release 1.1 of Boonville-GEMM is commit ``da9143e``. It recovers area from the
+top's outline: the die is 348.192 x 206.550 um (71,919.1 um2), 15.6% smaller than
+release 1.0's 348.192 x 244.620 um. It was built once from a fresh clone into an
+empty build folder with ``make signoff`` (with ``--record``), and then judged at
+both levels with ``signoff run --release`` (run record "Release run").
+Both levels gave SIGNOFF PASS in both runs, and the project's checks passed.
+Later commits change documents, the cell count's classes, the placed picture's
+script, a LEF comparison script and one comment in the clock procedures; none of
+them changes a layout or a view.
+
+What changed for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Outline: 38.070 um less height, the same width. The origin stays at the
+  southwest corner, and the tile array keeps its place from the south and east
+  edges.
+- Pins: every pin stays on its edge. The operand pins moved 2.5 um east, and the
+  clock and reset pins on the north edge traded tracks (0.096 um apart). On the
+  west edge the result stream moved 7.3 um south, the ring pins stayed within 12.7
+  to 18.0 um but in another order, and the scan inputs stand in two groups, those of the
+  chains through tile row 0 whose tile pins lie nearer the load unit's strip
+  (``scan_in[0]``, ``scan_in[1]`` and ``scan_en``) at 176.0 to 182.1 um and the
+  rest at 78.0 to 87.9 um. The scan outputs on the east edge stayed in place.
+  ``gemm_pin_order.csv`` gives every position.
+- Supply pins: the same 32 VDD and 31 VSS M9 straps at the same x positions and
+  widths, now running from y = 0.531 to 206.019 um.
+- M7 bands: the eleven free bands keep their x positions and widths and end at
+  the new height, so a chip bus laid in a band of 1.0 lands on free tracks of 1.1.
+- Clock: the top's tree grows from a trunk buffer at the die's mid-height; the
+  insertion and the arcs of the Liberty views changed, and the integration notes
+  give the new values. The skew across the hierarchy is 77.3 ps (99.8 ps in 1.0).
+
+The RTL, the function, the ports and their budgets, the constraints, the tile and
+its views, the supply plan and the drop shares are those of release 1.0.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure comes from the release run of commit ``da9143e``: the whole sign-off
+runs (sign-off), the project's checks (checks) and the cell count (cells), all
+recorded in the run record "Release run". The bench figure comes from the bench
+run ``workload`` inside sign-off.
+
+=======================================  ==================================  ========
+figure                                   value                               run
+=======================================  ==================================  ========
+result tile interval (at most 2,450)     2,066 cycles                        sign-off
+clock                                    889 ps (1.125 GHz)                  sign-off
+setup at SS in ``func``, tile / top      +31.8 ps / +4.2 ps                  sign-off
+hold at FF in ``func``, tile / top       +10.9 ps / +12.7 ps                 sign-off
+setup at SS in ``shift``, tile / top     +1,572.9 ps / +685.0 ps             sign-off
+whole flat design, setup / hold          0.0 ps / +11.9 ps in ``func``,      checks
+                                         +682.3 ps / +11.9 ps in ``shift``
+clock skew across the hierarchy          77.3 ps (target 90 ps)              checks
+memory clock leads, latest flop          56.0 to 63.3 ps before the flop     checks
+                                         mean, latest flop 14.0 ps after it
+insertion at the tile flops              437.0 ps (limit 595 ps)             checks
+port registers from the mean arrival     12.5 ps (limit 30 ps)               sign-off
+static IR drop, tile / top               0.32% / 1.42% (estimate)            sign-off
+power on the workload at TT              172.1 mW (estimate)                 sign-off
+die area, tile / top                     3,741.1 um2 / 71,919.1 um2          sign-off
+placed cells of the whole engine         202,371, and 2,060 spare cells      cells
+coverage, lines and branches             100% at both levels                 sign-off
+mutants caught, all / control, tile      26 of 30 / 17 of 20                 sign-off
+mutants caught, all / control, top       28 of 30 / 20 of 20                 sign-off
+=======================================  ==================================  ========
+
+Open or not judged
+~~~~~~~~~~~~~~~~~~
+
+Nothing stands on the list of open items, and the release bars passed. These
+limits of what was judged remain:
+
+- The memories are black boxes with typical timing only, so their paths, the
+  power and the drop are estimates, and the GDS holds no layout inside them.
+- Sign-off's DRC judges a fifth of the top's windows in each run (147 of 735 in
+  1.1). Four draws on the release GDS passed (run record "Release run"); together
+  they reached about 250 windows, and the other 485 or so were judged by no draw.
+  Markers in the rules that stock blocks also break are not judged.
+- The kit has no LVS deck: LVS traced metal and vias to the cells' pins and
+  extracted no device.
+- The flat timing of the whole design meets setup in ``func`` with no margin
+  (0.0 ps, from ``scan_in[2]`` on its port budget into tile (0, 0)), and the
+  top's sign-off setup slack at SS is +4.2 ps.
+- The top's repair cells and hold buffers rose with the smaller outline rather
+  than shrinking (run record "Floorplan study of release 1.1").
+- Equivalence of the netlists with the RTL was proved with ``scan_en`` = 0 only.
+- The four-state simulation cannot show a reset missing from a clock gate's
+  enable.
+- The surviving mutants of both levels are listed in ``tb/README.rst``.
+- The top's M9 grid holds narrow supply shapes that the LEF lists as pins; the
+  deck's M9 spacing markers at them are in the rules that stock blocks also break.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clone of commit ``da9143e``, the commands of release 1.0 below rebuild and
+judge release 1.1. In its release run ``make signoff`` took 47 minutes of wall
+time. A clone of commit ``43f7ff0`` rebuilds release 1.0.
+
 Version 1.0
 -----------
 

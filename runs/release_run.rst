@@ -1,6 +1,181 @@
 Release run
 ===========
 
+This record holds the release runs of version 1.1 and, below it, of version 1.0.
+
+Release 1.1
+-----------
+
+The release candidate of version 1.1, commit ``da9143e``, was cloned into a new
+folder whose build folder was new and empty. In it ran, one after the other::
+
+  make signoff THREADS=4 TOP_THREADS=4 CHECK_THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_OPTIONS=--record
+  signoff run signoff/gemm_tile.toml --release -j 8 --out build/release/gemm_tile
+  signoff run signoff/gemm.toml --release -j 8 --out build/release/gemm
+  make handoff THREADS=4 TOP_THREADS=4
+
+Its layouts are the same files, byte for byte, as those of the run
+``clock-1.1`` in the working build (run record "Floorplan study of release 1.1"),
+where the drop, equivalence and timing of arrangement B were first judged.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ended after 46 minutes 49 seconds of wall time, with a peak of
+12.0 GB::
+
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  checks: 5 passed, 0 failed
+
+The ``record`` check does not apply to a run that writes ``runs/signoff.csv``;
+the release runs then judged the figures against it. The release runs::
+
+  SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run took 8 minutes 17 seconds and the top's 30 minutes 42
+seconds, with a peak of 12.1 GB. Nothing stands on the list of open items, and no
+check failed; the ``record`` check passed at both levels. From the start of
+``make signoff`` to the end of the top's release run took 1 hour 26 minutes.
+``make handoff`` then gathered the 22 hand-off views from this build.
+
+Figures
+~~~~~~~
+
+Sign-off's figures of the top, against those of release 1.0 (release build of
+``43f7ff0``); the tile's are unchanged (setup +31.8 ps at SS, hold +10.9 ps at
+FF, drop 0.32%, 6.76 mW):
+
+=======================================  ================  ================
+figure                                   1.0               1.1
+=======================================  ================  ================
+die (um)                                 348.192 x         348.192 x
+                                         244.620           206.550
+die area (um2)                           85,174.7          71,919.1
+core area (um2)                          84,377.8          71,188.0
+standard cell area (um2)                 9,780.8           9,979.6
+utilization of the core                  62.9%             74.7%
+setup at SS, ``func`` (ps)               +16.6             +4.2
+hold at FF, ``func`` (ps)                +13.4             +12.7
+setup at SS, ``shift`` (ps)              +697.7            +685.0
+mean ``clk`` arrival at the top's        340.0 / 256.6 /   393.6 / 301.6 /
+registers, SS / TT / FF (ps)             209.3             249.4
+port registers from the mean (ps)        8.4               12.5
+static drop, VDD / VSS                   1.24% / 1.41%     1.10% / 1.42%
+power at TT (mW, estimate)               171.8             172.1
+wire length (mm)                         432.9             476.1
+=======================================  ================  ================
+
+The worst drop of 1.1 is on VSS at the sum memory ``u_recombiner.u_sum[1]``, at
+(49.464, 14.496) um, where the eight sum memories and the A slices now stand
+together (review V3).
+
+The project's checks, from the flat timing of both levels' netlists and
+extraction::
+
+  flat_timing: func  whole design setup      0.0 ps (SS), scan_in[2] to u_tile_0_0/...shadow[21]$_DFFE_PP_/SI
+  flat_timing: func  whole design hold      11.9 ps (FF)
+  flat_timing: shift whole design setup    682.3 ps (SS)
+  flat_timing: func  hold into the memory inputs     22.4 ps (FF), ... to u_a_slice_1.u_macro/wd_in[99]
+  flat_timing: SS mean arrival at 36579 flops 391.6 ps
+  flat_timing: SS the top's flops     12240,   376.0 to   403.0 ps, from the flop mean  -15.6 to  +11.4 ps
+  flat_timing: SS port registers       1827,   375.4 to   396.0 ps, from the flop mean  -16.2 to   +4.4 ps
+  flat_timing: SS tile flops          22512,   385.7 to   405.6 ps, from the flop mean   -5.9 to  +14.0 ps
+  flat_timing: SS memory clock pins      22,   328.4 to   335.6 ps, from the flop mean  -63.3 to  -56.0 ps
+  flat_timing: FF mean arrival at 36579 flops 248.9 ps
+  flat_timing: FF the top's flops     12240,   233.8 to   253.9 ps, from the flop mean  -15.1 to   +4.9 ps
+  flat_timing: FF port registers       1827,   234.0 to   250.4 ps, from the flop mean  -14.9 to   +1.4 ps
+  flat_timing: FF tile flops          22512,   241.2 to   260.4 ps, from the flop mean   -7.7 to  +11.5 ps
+  flat_timing: FF memory clock pins      22,   204.0 to   215.7 ps, from the flop mean  -44.9 to  -33.2 ps
+  flat_timing: clk skew 77.3 ps over 36601 sinks (limit 90), latest flop 14.0 ps after the mean (at most 25),
+               memory leads outside 55 to 65 ps: 0, insertion 437.0 ps at 22512 tile flops (limit 595)
+  flat_timing: PASS worst seam setup 166.3 ps at SS, hold 39.6 ps at FF, skew 77.3 ps, tile insertion 437.0 ps
+  slvt_share: PASS gemm 3.0% SLVT (1964 of 65979 cells, LVT 3451, RVT 60564, limit 32%; 620 spare cells apart)
+  pin_offset: PASS largest offset 0.000 um over 1242 nets between neighbouring tiles, 0 faults
+  scan_shift: PASS gemm, 15 chains of 37051 flops shift through with their polarity
+
+The skew is split as the specification's section Clock tree of the top gives it
+(review V1): the memory clocks arrive 56.0 to 63.3 ps before the flop mean and the
+latest flop 14.0 ps after it. At FF the memory clocks lead by 33.2 to 44.9 ps, and
+hold into every memory input is met with 22.4 ps to spare. The whole design's
+setup in ``func`` is met with no margin, on ``scan_in[2]``'s port budget across
+the west leg into tile (0, 0).
+
+Cells by class (``make cell-count``, with the classes of version 1.1 on both):
+
+==============================  ========  ========  ========
+cells                           tile      top, 1.0  top, 1.1
+==============================  ========  ========  ========
+synthesized logic               14,721    45,228    44,210
+tie cells                       1         652       652
+port buffers                    436       555       546
+scan chain ends                 5         3         4
+clock tree                      109       776       534
+timing and slew repair          588       13,769    17,088
+hold buffers                    1,189     2,300     2,945
+placed cells                    17,049    63,283    65,979
+spare cells                     180       750       620
+==============================  ========  ========  ========
+
+The engine has 202,371 placed cells (199,675 in 1.0). At the tree stage the top's
+hold buffers fell into the classes memory inputs 80 (33 in 1.0), scan hops in the
+top 15 (15), scan hops to or from a tile 0 (0) and functional paths 1,364 (958).
+The run record "Floorplan study of release 1.1" gives the cause of the rise. The
+``make signoff`` of this run counted ``scan chain ends`` with the classes of
+``da9143e``, which missed the new ``_tail`` buffers at the scan outputs, and gave
+1 and 44,213 where the table gives 4 and 44,210; the totals are the same.
+
+Bands and supply pins
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lef_compare.py`` compared the abstract of 1.0 with that of 1.1 (review
+V2)::
+
+  free M7 bands: 11 and 11
+    band  1: x 10.480 to 21.040 (10.560 um)     x 10.480 to 21.040 (10.560 um)     same
+    ...
+    band 11: x 326.640 to 337.200 (10.560 um)   x 326.640 to 337.200 (10.560 um)   same
+  M7 obstructions of the second view span [206.55] um in y, its height 206.550 um
+  VDD: 32 and 32 straps of 1 um or more, x positions and widths the same; second view on M9, y from 0.531 to 206.019 um
+  VSS: 31 and 31 straps of 1 um or more, x positions and widths the same; second view on M9, y from 0.531 to 206.019 um
+  lef_compare: PASS, every band in place
+
+All eleven bands keep their x positions and widths, and the supply straps keep
+theirs and end at the new height. The script was seen to fail on a copy of the
+1.0 abstract with one obstruction moved by one track (``FAIL, a band moved or
+changed width``, exit 1).
+
+DRC draws
+~~~~~~~~~
+
+The release run's DRC drew 147 of the top's 735 windows, the same as the whole run
+of ``make signoff``. Three more draws ran on the release GDS with ``signoff run
+signoff/gemm.toml --only drc --seed N -j 4``, each with its own out folder, beside
+the release runs and one another:
+
+=======  =================================  ========  ========
+seed     result                             windows   minutes
+=======  =================================  ========  ========
+3        PASS, 0 violations                 147       37
+4        PASS, 0 violations                 147       37
+5        PASS, 0 violations                 147       39
+=======  =================================  ========  ========
+
+Placed as for release 1.0 (each window by the centre of its drawn shapes, on a
+grid of 35 x 21 over this die), the four draws reached about 250 different
+windows: 145 for the first, then 203, 232 and 251. About 485 windows were judged
+by no draw.
+
+Not checked
+~~~~~~~~~~~
+
+The windows that no DRC draw reached stay unjudged. The hand-off views were
+judged by no check beyond those that sign-off makes on the layouts.
+
+Release 1.0
+-----------
+
 The release candidate, commit ``43f7ff0``, was cloned into a new folder whose
 build folder was new and empty. In it ran, one after the other::
 
@@ -12,7 +187,7 @@ The commit's flow and sources are those of the clean build of ``a9ac666`` (run
 record "Clean build"); the commits between them change documents only.
 
 Trial of the release bars
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before the candidate was cut, both release runs were tried on the layouts of the
 clean build of ``a9ac666``, each with its own out folder. Both gave SIGNOFF PASS,
@@ -22,7 +197,7 @@ release bars judged the same DRC windows as a normal run: 36 of the tile's 45 an
 175 of the top's 875.
 
 Verdicts
---------
+~~~~~~~~
 
 ``make signoff`` ended after 48 minutes 56 seconds of wall time, with a peak of
 14.3 GB; the first 40 minutes ran beside the trial of the top's release bars on
@@ -49,7 +224,7 @@ release run took 1 hour 31 minutes.
 same file, byte for byte, as the view of the same name built from the clean build.
 
 Figures
--------
+~~~~~~~
 
 The top's and the tile's DEF and the top's GDS of this build are the same files,
 byte for byte, as those of the clean build, and every figure of the clean build's
@@ -81,7 +256,7 @@ had printed 2.8% (1,786 of 63,283 cells) in that build too, on the same DEF. The
 record and the README now say 2.8%.
 
 More DRC draws
---------------
+~~~~~~~~~~~~~~
 
 The release run's DRC drew the same 175 windows as the clean build's whole run.
 Three more draws ran on the release GDS with ``signoff run signoff/gemm.toml
@@ -102,7 +277,7 @@ GDS (the default, seeds 3 to 6 on the clean build's identical GDS, and seeds 7 t
 The three new draws added 52 windows between them, so further draws gain little.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The release bars judge DRC on the same share of windows as a normal run, so the
 windows that no draw reached (about 500 of the top's 875) stay unjudged. The hand-off views were built from this build with ``make

@@ -1,18 +1,18 @@
 name,figure,value
 gemm,bench_tile_cycles,2066
-gemm,cell_area_um2,9780.79
-gemm,core_area_um2,84377.8
-gemm,die_area_um2,85174.7
+gemm,cell_area_um2,9979.65
+gemm,core_area_um2,71188
+gemm,die_area_um2,71919.1
 gemm,excepted_endpoints,32
 gemm,exceptions,14
-gemm,hold_slack_ns,0.013375
+gemm,hold_slack_ns,0.012703
 gemm,max_delays_ns,0.889
 gemm,period_ns,0.889
-gemm,power_mw,171.761
-gemm,setup_slack_ns,0.016577
+gemm,power_mw,172.075
+gemm,setup_slack_ns,0.004244
 gemm,synth_cells,45303
 gemm,timed_endpoints,63790
-gemm,wire_length_um,432909
+gemm,wire_length_um,476090
 gemm_tile,bench_tile_cycles,2066
 gemm_tile,cell_area_um2,2582.42
 gemm_tile,core_area_um2,3602.78
