@@ -46,9 +46,9 @@ setup WNS / TNS at global route (ps)    -5.1 / -5.1       -105.6 / -549.8   -47.
 wire length at global route (mm)        425.6             485.2             470.4
 timing and slew repair cells (tree)     11,964            14,218            14,100
 hold buffers (tree)                     1,006             1,368             1,017
-detailed routing                        clean             failed: 48 shorts clean, -28.8 ps
-                                                          left at the       setup after the
-                                                          north edge        ECO
+detailed routing                        clean             failed, 48        clean, -28.8 ps
+                                                          shorts left at    setup after the
+                                                          the north edge    ECO
 ======================================  ================  ================  ================
 
 .. image:: ../doc/images/study_a_placed.png
