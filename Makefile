@@ -14,6 +14,8 @@ include flow/tile.mk
 -include tb/bench.mk
 -include ci.mk
 -include flow/checks.mk
+-include flow/eco_source.mk
+-include flow/eco.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
 
