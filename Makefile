@@ -15,6 +15,7 @@ include flow/tile.mk
 -include ci.mk
 -include flow/checks.mk
 -include flow/eco_source.mk
+-include flow/eco_start.mk
 -include flow/eco.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
