@@ -37,26 +37,28 @@ clean:
 	rm -rf $(CLEAN_DIRS) $(TOP_BUILD)
 
 # hand-off views
-# the top's GDS, LEF, netlist, extraction, constraints by mode and timing views, and the tile's abstract,
-# netlist and extraction, with the pin order of both levels
+# the top's GDS, LEF, netlist, extraction, constraints by mode and timing views come from release 1.2's
+# metal-only change, and the tile's abstract, netlist and extraction from its layout of release 1.1, with
+# the pin order of both levels
 # the kit has one set of extraction rules, which sign-off applies at every corner, so the extraction of
 # each corner is the same file
 HANDOFF_DIR := build/handoff
+HANDOFF_TOP := build/gemm_eco
 CLEAN_DIRS += $(HANDOFF_DIR)
 
 .PHONY: handoff
-handoff: tile-final top-final build/gemm/gemm_func.sdc build/gemm/gemm_shift.sdc
+handoff: tile-final eco-final $(HANDOFF_TOP)/gemm_slow.lib $(HANDOFF_TOP)/gemm_func.sdc
 	mkdir -p $(HANDOFF_DIR)
-	cp build/gemm/6_final.gds $(HANDOFF_DIR)/gemm.gds
-	cp build/gemm/gemm.lef $(HANDOFF_DIR)/gemm.lef
-	cp build/gemm/6_final.v $(HANDOFF_DIR)/gemm.v
-	for corner in slow typical fast; do cp build/gemm/6_final.spef $(HANDOFF_DIR)/gemm_$$corner.spef; done
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_DIR)/gemm.gds
+	cp $(HANDOFF_TOP)/gemm.lef $(HANDOFF_DIR)/gemm.lef
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_DIR)/gemm.v
+	for corner in slow typical fast; do cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/gemm_$$corner.spef; done
 	cp build/gemm/scan_chains.txt $(HANDOFF_DIR)/gemm_scan_chains.txt
-	cp build/gemm/gemm_func.sdc build/gemm/gemm_shift.sdc $(HANDOFF_DIR)/
-	cp build/gemm/gemm_slow.lib build/gemm/gemm_typical.lib build/gemm/gemm_fast.lib $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP)/gemm_func.sdc $(HANDOFF_TOP)/gemm_shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP)/gemm_slow.lib $(HANDOFF_TOP)/gemm_typical.lib $(HANDOFF_TOP)/gemm_fast.lib $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/gemm_tile.lef $(TILE_DIR)/gemm_tile_slow.lib $(TILE_DIR)/gemm_tile_typical.lib \
 	  $(TILE_DIR)/gemm_tile_fast.lib $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/gemm_tile.v
 	for corner in slow typical fast; do cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/gemm_tile_$$corner.spef; done
 	python3 flow/pin_order.py $(TILE_DIR)/gemm_tile.lef $(TILE_DIR)/6_final.def $(HANDOFF_DIR)/gemm_tile_pin_order.csv
-	python3 flow/pin_order.py build/gemm/gemm.lef build/gemm/6_final.def $(HANDOFF_DIR)/gemm_pin_order.csv
+	python3 flow/pin_order.py $(HANDOFF_TOP)/gemm.lef $(HANDOFF_TOP)/6_final.def $(HANDOFF_DIR)/gemm_pin_order.csv

@@ -88,7 +88,8 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels to GDS, then sign-off of each level and the checks
+# both levels of release 1.1 to GDS and their sign-off, then the metal-only change of release 1.2, its
+# sign-off and the checks on its layout, with its clock arrivals held to 1.1's
 # A failed build stops the run, and every sign-off and check runs even when an earlier one fails. Make
 # runs each line that holds a recursive make even under -n, so the sign-off command stands on a line of
 # its own and the failures are gathered in a file.
@@ -99,7 +100,12 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
 	done
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory checks || echo checks >> $(CHECKS_DIR)/signoff.failed
-	python3 flow/cell_count.py build/gemm_tile/6_final.def build/gemm/6_final.def > $(CHECKS_DIR)/cells.txt \
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final || echo eco-final >> $(CHECKS_DIR)/signoff.failed
+	signoff run signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(CHECKS_DIR)/signoff.failed
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-checks || echo checks >> $(CHECKS_DIR)/signoff.failed
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing || echo flat_timing-1.1 >> $(CHECKS_DIR)/signoff.failed
+	python3 flow/checks/clock_compare.py $(CHECKS_DIR)/flat_timing/run.log build/checks_eco/flat_timing/run.log \
+	  || echo clock_compare >> $(CHECKS_DIR)/signoff.failed
+	python3 flow/cell_count.py build/gemm_tile/6_final.def build/gemm_eco/6_final.def > $(CHECKS_DIR)/cells.txt \
 	  && cat $(CHECKS_DIR)/cells.txt || echo cell-count >> $(CHECKS_DIR)/signoff.failed
 	@if [ -s $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: failed in $$(cat $(CHECKS_DIR)/signoff.failed | xargs)"; exit 1; fi
