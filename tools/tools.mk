@@ -16,6 +16,16 @@ THREADS=$(THREADS) gatesyn tools/synth.tcl units $(1) $(2) $(3) $(4) \
   > $(3)/$(1).units.log 2>&1 || { grep -m 10 'ERROR' $(3)/$(1).units.log; exit 1; }
 endef
 
+# $(call synthesize_copy,COPY,TOP,CONSTRAINTS,FOLDER,BLACK_BOXES)
+# the netlist alone, as synthesize makes it, of a copy of the sources that holds rtl/, flow/common.tcl,
+# tools/synth.tcl, the constraints and build/BOX/BOX_slow.lib; the script reads them from its working
+# folder, so it runs inside the copy
+define synthesize_copy
+mkdir -p $(4)
+cd $(1) && THREADS=$(THREADS) gatesyn --run-record $(abspath $(4))/$(2).run.json tools/synth.tcl netlist $(2) $(3) \
+  $(abspath $(4)) $(5) > $(abspath $(4))/$(2).log 2>&1 || { grep -m 10 'ERROR' $(abspath $(4))/$(2).log; exit 1; }
+endef
+
 # $(call layout,SCRIPT,LOG,SETTINGS)
 define layout
 mkdir -p $(dir $(2)) && $(3) laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
