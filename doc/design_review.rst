@@ -176,3 +176,59 @@ it. Bench runs are named as in the bench's README.
        build before the release run (1.10% on VDD and 1.42% on VSS, against 2.0%),
        and again in the release run (run records "Floorplan study of release
        1.1" and "Release run")
+   * - W1
+     - high
+     - ``make signoff`` from a fresh clone rebuilds release 1.1's top and would
+       compare it byte for byte with the release GDS, which is not in the
+       checkout; a GDS header also carries the date it was written, so the
+       comparison either cannot run or fails on equal shapes.
+     - The rebuilt start is compared with committed fingerprints of release
+       1.1's top and tile, per cell and per layer and without dates, and the
+       change stops when they differ.
+     - the start check in ``make signoff`` from a fresh clone (run record
+       "Release 1.2"), and once on a start with one M2 box moved by 1 nm, where
+       it fails (run record "Start check of the metal-only change")
+   * - W2
+     - high
+     - Spare gates connected on the routed database and routed incrementally
+       let the router move neighbouring nets and clock trunks whatever their
+       wire type, so M7 wiring near the node changes, more masks change than
+       planned, and a moved trunk can push a memory clock lead out of its 55 to
+       65 ps window.
+     - The changed nets are routed in a session of their own in which every
+       other net is held as fixed special wiring, and their wires are spliced
+       into the patched layout.
+     - sign-off's frozen check of release 1.2 (base layers, placement, ports,
+       pins, pin order, outline, clock tree, M7 to M9 and V7 to V8), the masks
+       changed and nets rerouted, and the flat timing check's memory leads and
+       skew on the 1.2 layout held to 1.1's within 1 ps (run record "Release
+       1.2")
+   * - W3
+     - medium
+     - With the new wiring in a few of the top's 735 DRC windows and a fifth of
+       them drawn, one draw misses all of them about half the time, so a
+       spacing error in the new wires can pass sign-off.
+     - Further draws with other seeds run until every window that holds changed
+       wiring has been judged.
+     - the DRC draws on the 1.2 GDS, with the windows of the changed wiring
+       listed against the draws that judged them (run record "Release 1.2")
+   * - W4
+     - medium
+     - Copying the changed fan-in cone from the resynthesized netlist brings the
+       whole response multiplexer of bits 8 and 1, built from AOI22, NAND3 and
+       other cells that no spare group holds.
+     - The patch is written by hand against 1.1's netlist: a decode of address
+       0x4 from the node's registered access address, qualified by the access
+       strobe and ORed into response bits 8 and 1, on the gates of one spare
+       group; equivalence proves it against the resynthesized netlist.
+     - sign-off's equivalence and RTL checks of release 1.2, and its figures
+       cells added, removed, resized and moved, all 0 (run record "Release
+       1.2")
+   * - W5
+     - none
+     - If an access to an unmapped address set a status bit, a read of 0x4 in
+       1.2 would return the revision and still raise it.
+     - Not a fault: no status bit is raised by an access to an unmapped address
+       (interface, section Register ring), and the patch does not touch STATUS.
+     - the 1.2 testbench's revision tests, which read STATUS after their
+       accesses

@@ -41,7 +41,7 @@ $(ECO_BUILD)/6_stream.stamp: eco-stamps $(ECO_STREAM_INPUTS)
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_stream.stamp
 	TOP_BUILD=$(ECO_BUILD) $(call eco_run,6_stream,tools/stream_top.tcl)
 
-eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds
+eco-final: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds eco-images
 
 # timing views and constraints of the changed top, one corner or mode a session, by the scripts of 1.1
 eco_view_settings = $(top_late_settings) TOP_BUILD=$(ECO_BUILD)
@@ -66,3 +66,16 @@ ECO_CHECK_LAYOUT := TOP_LAYOUT=$(ECO_BUILD)/6_final.def TOP_GATES=$(ECO_BUILD)/6
 .PHONY: eco-checks
 eco-checks: eco-final
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory checks $(ECO_CHECK_LAYOUT)
+
+# pictures: the whole changed top, and its changed region with the new wiring in red
+doc/images/gemm_eco_routed.png: $(ECO_BUILD)/6_final.def flow/top_routed_image.tcl
+	mkdir -p doc/images
+	$(top_settings) TOP_DEF=$(ECO_BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash \
+	  -threads $(TOP_THREADS) -exit flow/top_routed_image.tcl > $(ECO_BUILD)/routed_image.out 2>&1
+
+doc/images/gemm_eco_region.png: $(ECO_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds flow/eco_image.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/eco_image.py $(TOP_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $$(cat $(ECO_BUILD)/region.txt) $@
+
+.PHONY: eco-images
+eco-images: doc/images/gemm_eco_routed.png doc/images/gemm_eco_region.png

@@ -277,6 +277,21 @@ foreach cut $cuts {
 }
 close $file
 lappend report "response nets cut to keep their upper metal: [llength $cuts]"
+# region of the changed nets' pins, for the pictures
+set region {}
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set file [open $results/region.txt w]
+puts $file [format "%.3f,%.3f,%.3f,%.3f" [expr {[tcl::mathfunc::min {*}[lmap box $region { lindex $box 0 }]] / double($dbu) - 3}] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $region { lindex $box 1 }]] / double($dbu) - 3}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $region { lindex $box 2 }]] / double($dbu) + 3}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $region { lindex $box 3 }]] / double($dbu) + 3}]]
+close $file
+
 set file [open $results/changed_nets.txt w]
 puts $file [join [lsort [lmap net $changed { $net getName }]] \n]
 close $file

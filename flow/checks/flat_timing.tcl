@@ -154,6 +154,28 @@ foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/ge
     puts [format "flat_timing: %-5s whole design %-5s %8.1f ps (%s), %s" $mode $check \
       [get_property $path slack] [dict get {slow SS fast FF} $corner] [path_ends $path]]
   }
+
+  # functional paths
+  # the scan inputs carry a port budget in func too, so the worst path of the design can be a scan
+  # input into a scan data pin; the worst setup without scan inputs and scan data pins is reported beside it
+  if {$mode eq "func"} {
+    set functional ""
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string match scan_in* $start] || [string match ring_scan_in* $start] || [string match */SI $end]} continue
+      if {$functional eq "" || [get_property $path slack] < [get_property $functional slack]} {
+        set functional $path
+      }
+    }
+    if {$functional eq ""} {
+      puts "flat_timing: FAIL, func has no functional setup path among the 2000 worst endpoints"
+      set failed 1
+    } else {
+      puts [format "flat_timing: func  functional paths setup %8.1f ps (SS), %s" [get_property $functional slack] \
+        [path_ends $functional]]
+    }
+  }
 }
 
 # clock arrival at every sink of clk, SS and FF
