@@ -113,3 +113,84 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# faults of the revision register of release 1.2, planted in the patched copy
+[[fault]]
+name = "revision_bit_8_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0102/REVISION = 16'h0002/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_1_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0102/REVISION = 16'h0100/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_0_set"
+build = '''perl -0pi -e "s/REVISION = 16'h0102/REVISION = 16'h0103/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_9_set"
+build = '''perl -0pi -e "s/REVISION = 16'h0102/REVISION = 16'h0302/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_address_bit_0"
+build = '''perl -0pi -e "s/TOP_REVISION = 4'h4/TOP_REVISION = 4'h5/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_address_bit_1"
+build = '''perl -0pi -e "s/TOP_REVISION = 4'h4/TOP_REVISION = 4'h6/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_address_bit_2"
+build = '''perl -0pi -e "s/TOP_REVISION = 4'h4/TOP_REVISION = 4'h0/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_address_bit_3"
+build = '''perl -0pi -e "s/TOP_REVISION = 4'h4/TOP_REVISION = 4'hC/ or die" build/gemm_eco/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_decode_without_bit_0"
+build = '''perl -0pi -e "s/TOP_REVISION: read_data/TOP_REVISION, 4'h5: read_data/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_decode_without_bit_1"
+build = '''perl -0pi -e "s/TOP_REVISION: read_data/TOP_REVISION, 4'h6: read_data/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_decode_without_bit_3"
+build = '''perl -0pi -e "s/TOP_REVISION: read_data/TOP_REVISION, 4'hC: read_data/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_without_access"
+build = '''perl -0pi -e "s/(logic \[2:0\] status;)/\1\n  logic [RING_WIDTH-1:0] node_data;/ or die; s/\.out_data\(row0_ring_data\)/.out_data(node_data)/ or die; s/(  \/\/ exit register)/  assign row0_ring_data = node_data | (access_address == TOP_REVISION ? REVISION : 16'h0);\n\n\1/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_on_every_data_flit"
+build = '''perl -0pi -e "s/(logic \[2:0\] status;)/\1\n  logic [RING_WIDTH-1:0] node_data;/ or die; s/\.out_data\(row0_ring_data\)/.out_data(node_data)/ or die; s/(  \/\/ exit register)/  assign row0_ring_data = node_data | (u_node.data_phase && access_address == TOP_REVISION ? REVISION : 16'h0);\n\n\1/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_write_answered_with_data"
+build = '''perl -0pi -e "s/TOP_REVISION: read_data = REVISION;/TOP_REVISION: read_data = access_write ? access_data : REVISION;/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_write_answered_with_zero"
+build = '''perl -0pi -e "s/TOP_REVISION: read_data = REVISION;/TOP_REVISION: read_data = access_write ? 16'h0 : REVISION;/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_write_stored"
+build = '''perl -0pi -e "s/(logic \[2:0\] status;)/\1\n  logic [RING_WIDTH-1:0] revision_held;/ or die; s/(  \/\/ status and configuration crossings)/  always_ff \@(posedge ring_clk)\n    if (ring_rst)\n      revision_held <= REVISION;\n    else if (access & access_write & (access_address == TOP_REVISION))\n      revision_held <= access_data;\n\n\1/ or die; s/TOP_REVISION: read_data = REVISION;/TOP_REVISION: read_data = revision_held;/ or die" build/gemm_eco/src/rtl/gemm_top_ring.sv'''
+fails = "bench"
