@@ -1,6 +1,6 @@
 # continuous integration: every step runs, the summary line counts them
 CI_DIR := build/ci
-CI_STEPS := model tile-function top-function tile-flow tile-early floorplan-checks top-early
+CI_STEPS := model tile-function top-function eco-function tile-flow tile-early floorplan-checks top-early
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -28,6 +28,10 @@ ci-step-tile-function:
 
 ci-step-top-function:
 	signoff run signoff/gemm.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_top_function
+
+ci-step-eco-function:
+	$(MAKE) eco-source
+	signoff run signoff/gemm_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco_function
 
 ci-step-tile-flow:
 	$(MAKE) ci-flow
