@@ -136,7 +136,14 @@ address  name      access  reset      bits
 0x3      CLEAR     RW      0x0000     bit 0 ``request``: write 1 to clear STATUS; reads
                                       as 1 until the clear has completed; bit 1
                                       ``acknowledge`` (RO)
+0x4      REVISION  RO      0x0102     release of the engine, from release 1.2: bits 15:8
+                                      major (1), bits 7:0 minor (2)
 =======  ========  ======  =========  ===================================================
+
+REVISION is new in release 1.2. Releases 1.0 and 1.1 do not map address 0x4 and
+read 0 there, so software takes 0 as release 1.0 or 1.1. A write to REVISION is
+ignored and its response carries 0x0102. No access to it raises a status bit, and
+addresses 0x5 to 0xF of node 0 still read 0.
 
 Tile node registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

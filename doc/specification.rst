@@ -225,6 +225,18 @@ products n    split n has ended and rounding of tile n - 1 has read its last
 rounding n    the recombination of tile n has ended
 ============  ==================================================================
 
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds REVISION to the top's node: address 0x4, read-only, value 0x0102
+(major release 1 in bits 15:8, minor release 2 in bits 7:0). It is one more item of
+the node's read multiplexer in ``gemm_top_ring``, with ``TOP_REVISION`` and
+``REVISION`` in ``gemm_pkg``, and adds no register. A write to it is ignored and
+answered with 0x0102, and no access to it raises a status bit. Releases 1.0 and 1.1
+read 0 at 0x4. Release 1.2 is a metal-only change of release 1.1's finished top, so
+its RTL and testbench are a patch (``eco/revision.patch``) that make applies to a
+copy of the sources, and the released files stay as they are.
+
 Schedule and throughput
 -----------------------
 
