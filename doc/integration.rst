@@ -391,10 +391,22 @@ to the engine between pin and register, and the result stream 889 - 355 - 27 =
 507 ps. The constraints drive every input from BUFx2_ASAP7_75t_R and load every
 output with 5 fF.
 
+The scan inputs and outputs are timed in ``func`` as well. In that mode
+``scan_en`` is 0 and a scan input reaches only the scan data pin of the first flop
+of its chain, whose multiplexer does not pass it, so the path has no bearing on the
+function. The chip does not promise to hold the scan pins still in functional
+operation, however, and sign-off leaves no input of a clock without a budget, so
+they take the budget of a signal that crosses the die, the operand stream's 445
+ps. A scan input that the chip ties or holds in functional operation makes this
+budget pessimistic.
+
 The tightest budget is that of ``scan_in[2]`` in ``func``, whose path into tile
 (0, 0) meets setup at SS with +4.2 ps in sign-off, where the tiles are timed by
 their Liberty views, and with 0.0 ps in the flat timing of the whole engine (run
-record "Release run", project's checks).
+record "Release run", project's checks). The worst functional path of the flat
+engine, with the scan inputs and scan data pins set aside, meets setup with +13.2 ps
+(``res_tready`` into the rounder's result register, measured on the 1.1 and 1.2
+layouts alike; run record "Release 1.2").
 
 ``rst_n`` and ``ring_rst_n`` have no budget. Their wires to the synchronizers are
 bounded to 889 ps inside the macro and have no hold check, so they may change at

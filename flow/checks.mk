@@ -100,7 +100,7 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
 	done
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final || echo eco-final >> $(CHECKS_DIR)/signoff.failed
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final eco-synth || echo eco-final >> $(CHECKS_DIR)/signoff.failed
 	signoff run signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(CHECKS_DIR)/signoff.failed
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-checks || echo checks >> $(CHECKS_DIR)/signoff.failed
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing || echo flat_timing-1.1 >> $(CHECKS_DIR)/signoff.failed
