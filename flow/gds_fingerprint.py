@@ -5,9 +5,10 @@ Usage:
   gds_fingerprint.py write GDS OUT [--note TEXT]
   gds_fingerprint.py compare FINGERPRINT GDS [--subset]
   gds_fingerprint.py masks A B
-  gds_fingerprint.py fault GDS OUT [--layer L/D] [--step UM]
+  gds_fingerprint.py fault GDS OUT [--layer L/D | --placement] [--step UM]
 
-compare exits 1 when the GDS differs from the fingerprint, and every command exits 2 when it cannot run.
+compare exits 1 when the GDS differs from the fingerprint, masks exits 1 when a base layer changed,
+and every command exits 2 when it cannot run.
 """
 import argparse
 import hashlib
@@ -23,6 +24,7 @@ import klayout.db as db
 EMPTY = hashlib.sha256(b"").hexdigest()
 LAYER_LINE = re.compile(r"  (.*) \((\d+)/(\d+)\) (\d+) ([0-9a-f]{64})")
 PLACEMENT_LINE = re.compile(r"  instances (\d+) ([0-9a-f]{64})")
+ROUTING_MASK = re.compile(r"[MV][1-9]")
 
 
 class Unusable(Exception):
@@ -58,8 +60,25 @@ def layer_label(names, key):
 
 
 def mask_name(names, layer):
-    drawing = names.get((layer, 0))
-    return drawing.split()[0] if drawing else f"layer {layer}"
+    labels = [names[key] for key in sorted(names) if key[0] == layer]
+    return labels[0].split()[0] if labels else f"layer{layer}"
+
+
+def is_base(names, layer):
+    return not ROUTING_MASK.fullmatch(mask_name(names, layer))
+
+
+# M1 V1 M2 ... in the order of the stack, base layers first
+def stack_order(names, layer):
+    name = mask_name(names, layer)
+    if ROUTING_MASK.fullmatch(name):
+        return (1, 2 * int(name[1]) + (name[0] == "V"), layer)
+    return (0, 0, layer)
+
+
+def mask_list(names, layers):
+    numbers = sorted({layer for layer, _ in layers}, key=lambda layer: stack_order(names, layer))
+    return f"{len(numbers)}: {' '.join(mask_name(names, layer) for layer in numbers) or 'none'}"
 
 
 # The hash covers each distinct shape once and the count covers every record. The top's stream holds
@@ -102,7 +121,11 @@ def read_layout(path):
     return layout
 
 
-def fingerprint_layout(layout):
+def placement_text(child, trans):
+    return f"{child} {trans.angle:g} {int(trans.is_mirror())} {trans.mag:g} {trans.disp.x} {trans.disp.y}"
+
+
+def fingerprint_layout(layout, keep_placements=False):
     layers = [(layout.get_info(index), index) for index in layout.layer_indexes()]
     layers = sorted(((info.layer, info.datatype), index) for info, index in layers)
     names = {cell.cell_index(): cell.name for cell in layout.each_cell()}
@@ -114,10 +137,11 @@ def fingerprint_layout(layout):
         for instance in cell.each_inst():
             child = names[instance.cell_index]
             for trans in instance.cell_inst.each_cplx_trans():
-                placements.append(f"{child} {trans.angle:g} {int(trans.is_mirror())} {trans.mag:g} "
-                                  f"{trans.disp.x} {trans.disp.y}")
+                placements.append(placement_text(child, trans))
         count = len(placements)
         entry = {"instances": (count, digest(placements)), "layers": {}}
+        if keep_placements:
+            entry["placements"] = set(placements)
         for key, index in layers:
             shapes = cell.shapes(index)
             if shapes.is_empty():
@@ -182,9 +206,9 @@ def is_gds(path):
         return stream.read(4) == b"\x00\x06\x00\x02"
 
 
-def load(path):
+def load(path, keep_placements=False):
     if is_gds(path):
-        return fingerprint_layout(read_layout(path))
+        return fingerprint_layout(read_layout(path), keep_placements)
     return read_fingerprint(path)
 
 
@@ -268,37 +292,108 @@ def compare(arguments, names):
     return 0
 
 
+def held_layers(summary, name, memo):
+    """Layers that a cell and everything placed below it hold."""
+    if name not in memo:
+        entry = summary["cells"][name]
+        layers = set(entry["layers"])
+        for child in {placement.split(" ", 1)[0] for placement in entry["placements"]}:
+            layers |= held_layers(summary, child, memo)
+        memo[name] = layers
+    return memo[name]
+
+
+def placement_changes(old, new, name):
+    """Placements of one cell that differ, as {child: (removed, added)}."""
+    before, after = old["cells"][name].get("placements"), new["cells"][name].get("placements")
+    if before is None or after is None:
+        raise Unusable(f"placements of cell {name} differ, and a fingerprint cannot say which: give two GDS files")
+    changes = {}
+    for side, placements in enumerate((before - after, after - before)):
+        for placement in placements:
+            child = placement.split(" ", 1)[0]
+            changes.setdefault(child, [0, 0])[side] += 1
+    return changes
+
+
 def masks(arguments, names):
-    old, new = load(arguments.first), load(arguments.second)
+    old, new = load(arguments.first, True), load(arguments.second, True)
     layers, placements, only_old, only_new = differences(old, new)
-    changed = {key for _, key, was, now in layers if was[1] != now[1]}
+    drawn = {key for _, key, was, now in layers if was[1] != now[1]}
 
     # a cell on one side only brings every layer it draws on
     for name, side in [(name, old) for name in only_old] + [(name, new) for name in only_new]:
-        changed |= set(side["cells"][name]["layers"])
+        drawn |= set(side["cells"][name]["layers"])
 
     for name, key, was, now in layers:
         kind = "" if was[1] != now[1] else " (duplicates only)"
         print(f"masks: cell {name}, {layer_label(names, key)}: {short(was)}, now {short(now)}{kind}")
-    for name, was, now in placements:
-        kind = "" if was[1] != now[1] else " (duplicates only)"
-        print(f"masks: cell {name}, placements differ: {short(was)}, now {short(now)}{kind}")
     for name in only_old:
         print(f"masks: cell {name} only in {arguments.first}")
     for name in only_new:
         print(f"masks: cell {name} only in {arguments.second}")
-    print(f"masks: layers changed {len(changed)}: {', '.join(layer_label(names, key) for key in sorted(changed)) or 'none'}")
-    numbers = sorted({key[0] for key in changed})
-    print(f"masks: masks changed {len(numbers)}: {', '.join(mask_name(names, number) for number in numbers) or 'none'}")
-    moved = [name for name, was, now in placements if was[1] != now[1]]
-    if moved:
-        # a moved or added placement changes every mask that the placed cell draws on
-        print(f"masks: placements differ in {len(moved)} cells, so masks below them may change as well")
+
+    # each added or removed placement changes every mask that the placed cell holds
+    placed, base_cells = set(), []
+    memo_old, memo_new = {}, {}
+    for name, was, now in placements:
+        if was[1] == now[1]:
+            print(f"masks: cell {name}, placements: {was[0]}, now {now[0]} (duplicates only)")
+            continue
+        for child, (removed, added) in sorted(placement_changes(old, new, name).items()):
+            held = set()
+            if removed:
+                held |= held_layers(old, child, memo_old)
+            if added:
+                held |= held_layers(new, child, memo_new)
+            placed |= held
+            if any(is_base(names, layer) for layer, _ in held):
+                base_cells.append(f"{child} in {name}")
+            print(f"masks: cell {name}, placements of {child}: {removed} removed, {added} added, "
+                  f"masks {mask_list(names, held)}")
+
+    changed = drawn | placed
+    base = {key for key in changed if is_base(names, key[0])}
+    print(f"masks: shapes changed on masks {mask_list(names, drawn)}")
+    print(f"masks: placements changed masks {mask_list(names, placed)}")
+    print(f"masks changed {mask_list(names, changed)}")
+    if not base:
+        print("base layers: unchanged")
+        return 0
+    cause = f", placements of {', '.join(base_cells)}" if base_cells else ""
+    print(f"base layers: CHANGED {mask_list(names, base)}{cause}")
+    return 1
+
+
+def move_placement(layout, step, out, names):
+    top = layout.top_cell()
+    held = {}
+    for cell in layout.each_cell():
+        indexes = [index for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+        held[cell.cell_index()] = {layout.get_info(index).layer for index in indexes}
+
+    # the lowest single placement of a leaf cell that holds a base layer, such as a kit cell
+    candidates = [instance for instance in top.each_inst()
+                  if not instance.is_regular_array() and layout.cell(instance.cell_index).child_cells() == 0
+                  and any(is_base(names, layer) for layer in held[instance.cell_index])]
+    if not candidates:
+        raise Unusable(f"cell {top.name} places no kit cell")
+    instance = min(candidates, key=lambda item: (item.bbox().bottom, item.bbox().left))
+    child = layout.cell(instance.cell_index).name
+    before = instance.bbox().to_dtype(layout.dbu)
+    instance.transform(db.Trans(db.Vector(step, 0)))
+    layout.write(out)
+    print(f"gds_fingerprint: moved the placement of {child} at {before} um in cell {top.name} by "
+          f"{step * layout.dbu:g} um in x, written to {out}")
+    print(f"cell {top.name}, placements of {child}")
     return 0
 
 
 def fault(arguments, names):
     layout = read_layout(arguments.gds)
+    step = round(arguments.step / layout.dbu)
+    if arguments.placement:
+        return move_placement(layout, step, arguments.out, names)
     layer, datatype = (int(value) for value in arguments.layer.split("/"))
     top = layout.top_cell()
     index = layout.find_layer(layer, datatype)
@@ -308,7 +403,6 @@ def fault(arguments, names):
     if not boxes:
         raise Unusable(f"cell {top.name} has no box on {arguments.layer}")
     shape = min(boxes, key=lambda item: (item.box.bottom, item.box.left, item.box.top, item.box.right))
-    step = round(arguments.step / layout.dbu)
     before = shape.box
     shape.box = before.moved(step, 0)
     layout.write(arguments.out)
@@ -335,7 +429,9 @@ def main():
     command = commands.add_parser("fault")
     command.add_argument("gds")
     command.add_argument("out")
-    command.add_argument("--layer", default="20/0")
+    target = command.add_mutually_exclusive_group()
+    target.add_argument("--layer", default="20/0")
+    target.add_argument("--placement", action="store_true", help="move a kit cell's placement in the top cell")
     command.add_argument("--step", type=float, default=0.001)
     try:
         arguments = parser.parse_args()
