@@ -34,3 +34,40 @@ eco-start-fault: build/gemm/6_final.gds eco/gemm_1.1.fingerprint flow/gds_finger
 	  else \
 	    echo "eco-start-fault: FAIL, the start check gave exit $$status and $$listed listed differences"; exit 1; \
 	  fi
+
+# masks of the change
+# Exit 1 means a base layer changed: a kit cell or the tile was placed anew, or a shape below M1 differs.
+ECO_GDS := $(ECO_START_DIR)/6_final.gds
+MASKS_FAULT_DIR := $(ECO_START_DIR)/masks_fault
+
+.PHONY: eco-masks eco-masks-fault eco-windows
+
+eco-masks: build/gemm/6_final.gds $(ECO_GDS) flow/gds_fingerprint.py
+	@$(fingerprint) masks build/gemm/6_final.gds $(ECO_GDS) > $(ECO_START_DIR)/masks.txt; \
+	  status=$$?; cat $(ECO_START_DIR)/masks.txt; exit $$status
+
+# the mask report on the change with one kit cell moved by one grid step, where it must fail
+eco-masks-fault: build/gemm/6_final.gds $(ECO_GDS) flow/gds_fingerprint.py
+	@mkdir -p $(MASKS_FAULT_DIR)
+	@$(fingerprint) fault $(ECO_GDS) $(MASKS_FAULT_DIR)/6_final.gds --placement > $(MASKS_FAULT_DIR)/fault.txt; \
+	  status=$$?; head -n 1 $(MASKS_FAULT_DIR)/fault.txt; test $$status -eq 0
+	@$(fingerprint) masks build/gemm/6_final.gds $(MASKS_FAULT_DIR)/6_final.gds > $(MASKS_FAULT_DIR)/masks.txt; \
+	  status=$$?; tail -n 2 $(MASKS_FAULT_DIR)/masks.txt; \
+	  moved=$$(tail -n 1 $(MASKS_FAULT_DIR)/fault.txt | sed 's/^cell gemm, placements of //'); \
+	  if [ $$status -eq 1 ] && grep -qx "base layers: CHANGED .*, placements of $$moved in gemm" $(MASKS_FAULT_DIR)/masks.txt; then \
+	    echo "eco-masks-fault: PASS, the mask report names the moved $$moved as a base layer change"; \
+	  else \
+	    echo "eco-masks-fault: FAIL, the mask report gave exit $$status"; exit 1; \
+	  fi
+
+# DRC windows that hold changed wiring, and the sign-off DRC draws that judged them
+ECO_WINDOWS := $(ECO_START_DIR)/changed_windows.tsv
+ECO_DRC_RUNS ?= $(patsubst %/.signoff,%,$(sort $(wildcard $(ECO_START_DIR)/drc_seed*/.signoff)))
+windows = $(PYTHON_EXE) flow/eco_windows.py
+
+$(ECO_WINDOWS): build/gemm/6_final.gds $(ECO_GDS) $(ECO_START_DIR)/6_final.def flow/eco_windows.py flow/gds_fingerprint.py
+	$(windows) changed build/gemm/6_final.gds $(ECO_GDS) $(ECO_START_DIR)/6_final.def --out $@.new
+	mv $@.new $@
+
+eco-windows: $(ECO_WINDOWS)
+	$(windows) cover $(ECO_WINDOWS) $(ECO_DRC_RUNS) --def $(ECO_START_DIR)/6_final.def
