@@ -40,9 +40,10 @@ catches it if it changes.
 ``compare FINGERPRINT GDS`` exits 0 on a match. Otherwise it exits 1 and lists each
 cell whose layer or placement line differs, with the count and the first 12
 digits of the hash on both sides, and the cells that stand on one side only.
-``masks A B`` takes two GDS files or fingerprints and lists the layers whose
-hashes differ in any cell, the masks they belong to, and the cells and
-placements that differ. Every command exits 2 with an ``ERROR`` line when it
+``masks A B`` reports the masks that differ between two layouts, from the
+layers whose shapes differ and from the placements that differ, and exits 1
+when a base layer changed (run record "Masks and DRC windows of the
+metal-only change"). Every command exits 2 with an ``ERROR`` line when it
 cannot run (a missing file, a line of a fingerprint that does not parse, a
 truncated GDS).
 
@@ -114,7 +115,8 @@ lists exactly that cell and layer::
   gds_fingerprint: FAIL, build/gemm_eco/start_fault/6_final.gds differs from eco/gemm_1.1.fingerprint in 1 cells (layers 1, placements 0), cells only in the fingerprint 0, only in the GDS 0 (21.1 s)
   eco-start-fault: PASS, the start check failed on the moved box alone
 
-``masks`` between the fingerprint and the altered start gave::
+``masks`` between the fingerprint and the altered start gave, in its first
+version, which did not yet resolve placements::
 
   masks: cell gemm, M2 (20/0): 254682 991f67e13106, now 254682 68632caea9a8
   masks: layers changed 1: M2 (20/0)
