@@ -161,9 +161,9 @@ foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/ge
   if {$mode eq "func"} {
     set functional ""
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1] {
-      set start [get_full_name [get_property $path startpoint]]
-      set end [get_full_name [get_property $path endpoint]]
-      if {[string match scan_in* $start] || [string match ring_scan_in* $start] || [string match */SI $end]} continue
+      set path_start [get_full_name [get_property $path startpoint]]
+      set path_end [get_full_name [get_property $path endpoint]]
+      if {[string match scan_in* $path_start] || [string match ring_scan_in* $path_start] || [string match */SI $path_end]} continue
       if {$functional eq "" || [get_property $path slack] < [get_property $functional slack]} {
         set functional $path
       }
