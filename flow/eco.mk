@@ -79,3 +79,11 @@ doc/images/gemm_eco_region.png: $(ECO_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gd
 
 .PHONY: eco-images
 eco-images: doc/images/gemm_eco_routed.png doc/images/gemm_eco_region.png
+
+# kit deck on the clip of the changed windows that no sign-off DRC draw reached, against 1.1's clip
+ECO_WINDOW_CLIP := 148.225,87.521,160.173,109.193
+
+.PHONY: eco-window-drc
+eco-window-drc: $(TOP_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds flow/checks/window_drc.py
+	$(PYTHON_EXE) flow/checks/window_drc.py $(TOP_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_WINDOW_CLIP) \
+	  $(ECO_BUILD)/window_drc
