@@ -45,7 +45,139 @@ The registers give the complement of the address on QN (``a3n`` to ``a0n``), and
 the gates of spare group 26, 10.4 um from the node's centre at (144.5, 101.8) um,
 are:
 
-=====================  =================  =================  ================================  ===================================
+=====================  =================  =================  ============================================
+gate                   cell               place (um)         function
+=====================  =================  =================  ============================================
+``spare_26_nand2_0``   NAND2x1            (148.770, 96.795)  address_high = a3 or a1
+``spare_26_nand2_1``   NAND2x1            (149.094, 96.795)  address_low_idle = a0 or not access
+``spare_26_nor2_0``    NOR2x1             (149.148, 97.335)  select_low = access and not (a3, a1, a0)
+``spare_26_inv_0``     INVx1              (149.769, 96.795)  address_2 = a2
+``spare_26_ao21_0``    AO21x1             (150.606, 96.525)  response 8 = select_low and a2, or old bit 8
+``spare_26_nor2_1``    NOR2x1             (149.526, 96.525)  not (old bit 1 or a2)
+``spare_26_inv_1``     INVx1              (150.093, 96.525)  old bit 1 or a2
+``spare_26_oa21_0``    OA21x2             (150.957, 96.525)  response 1 = (old bit 1 or select_low) and
+                                                             (old bit 1 or a2)
+=====================  =================  =================  ============================================
+
+The group's buffer stays tied, with its tie cell. Each taken gate was cut from
+the tie net before it was wired; its dont_touch mark stays.
+
+Routing
+-------
+
+Sixteen nets changed: the four address nets and the access strobe gained a pin,
+the two response nets lost their loads to new nets, eight nets are new, and the
+group's tie net lost eight pins. The nets that gained a pin keep their wires and
+get a branch. The tie net and the bit-1 response net are routed anew. The old
+bit-8 response wire climbed to M5 for a 1.1 um jog next to tile (0, 0); it is cut
+in the middle of its longest M4 segment, the part with the jog goes with the pin
+of tile (0, 0) to the new net, and the router joins the AO21 to both parts, so M5
+and its vias keep their shapes.
+
+The router ran in a session of its own on the patched layout. Every other net,
+70,040 of them with 1,165,486 shapes, was made a special net with its shapes as
+fixed special wires, so the router could not move them. The router drops wires
+above its top layer, so it ran up to M5 with M5 blocked everywhere within 5 um of
+the changed nets except 0.1 um round the kept jog; the new wires are on M2 to M4.
+The stage then checks that the changed nets' metal above M4 is what it was, and
+counts the router's markers on the changed nets (0; the markers between the
+blockages and held wires belong to neither). The wires of the 16 nets were then
+spliced into the patched DEF, and the finished views were written from it.
+
+Two tries came first. Routing the changed nets anew removed the M5 jog and its two
+vias, which would have changed M5 and V4. Keeping the jog with the router's top
+layer at M5 and no blockage let the router lay 45 um of new M5. With a blockage
+that overlapped the jog, the router ripped the jog up and rerouted on M3; the check
+of the upper metal fails on that (``route: the changed nets' metal above M4
+changed``), which was seen once with the hole set 10 nm inside the jog.
+
+Results
+-------
+
+Sign-off's frozen check passes with all 12 items (base layers, placement, ports,
+pins, pin order, outline, clock tree and the held layers M7 to M9, V7 and V8):
+cells added, removed, resized and moved 0, nets rerouted 16. Equivalence with the
+resynthesized 1.2 netlist and the comparison with the patched RTL pass, and the
+patched bench passes on the final netlist.
+
+The masks that changed, from ``make eco-masks`` on the GDS of both releases (run
+record "Masks and DRC windows of the metal-only change")::
+
+  masks: cell gemm, placements of VIA_VIA12: 9 removed, 17 added, masks 3: M1 V1 M2
+  masks: cell gemm, placements of VIA_VIA23: 9 removed, 30 added, masks 3: M2 V2 M3
+  masks: cell gemm, placements of VIA_VIA34: 0 removed, 50 added, masks 3: M3 V3 M4
+  masks changed 7: M1 V1 M2 V2 M3 V3 M4
+  base layers: unchanged
+
+M1 changes only by the pads of the new V1 vias on cell pins. The abstract of 1.2
+holds the same 589 pins with the same shapes and the same obstructions as 1.1's
+(listed in another order), the pin order files agree row for row, and
+``flow/lef_compare.py`` passes on the two abstracts (all eleven M7 bands and the
+63 supply straps in place).
+
+=========================================  =====================  ==============================
+figure                                     release 1.1            release 1.2
+=========================================  =====================  ==============================
+setup at SS, ``func`` (sign-off)           +4.2 ps                +4.2 ps
+hold at FF, ``func`` (sign-off)            +12.7 ps               +12.7 ps
+skew across the hierarchy (flat)           77.3 ps                77.3 ps
+memory clock leads (flat, SS)              56.0 to 63.3 ps        56.0 to 63.3 ps
+static drop, VSS (sign-off)                1.42%                  1.42%
+power on the workload at TT (sign-off)     172.1 mW               172.1 mW
+placed cells of the top                    65,979                 65,979
+spare gates in use                         0                      8 (group 26)
+wire length (sign-off)                     476,090 um             476,166 um
+synthesized cells (sign-off's count)       45,303                 45,505
+masks changed                              none                   7: M1, V1, M2, V2, M3, V3, M4
+=========================================  =====================  ==============================
+
+The cells by class of ``make cell-count`` are the same on both layouts (synthesized
+logic 44,210, timing and slew repair 17,088, hold buffers 2,945, clock tree 534,
+port buffers 546 and 620 spare cells, the taken gates among them). The flat check's
+22 memory clock leads and the skew differ by 0.0 ps between the layouts
+(``clock_compare``).
+
+Worst paths
+~~~~~~~~~~~
+
+The five worst setup endpoints of the top at SS and the five worst hold endpoints
+at FF are the same on both layouts, with the same slack to 0.1 ps (sign-off's
+timing reports, ``func``):
+
+======  ============================================  =========================  ==========  ==================================================
+slack   start                                         end                        class       limited by
+======  ============================================  =========================  ==========  ==================================================
++4.2    ``scan_in[2]``                                ``u_tile_0_0/scan_in[2]``  scan input  the 445 ps port budget, 148 ps of buffered wire
+                                                                                             from the west edge to tile column 0, and the tile
+                                                                                             view's 94 ps setup at its scan input
++20.2   ``scan_in[3]``                                ``u_tile_0_0/scan_in[3]``  scan input  the same
++21.2   ``scan_in[1]``                                ``u_tile_0_0/scan_in[1]``  scan input  the same, from the upper pin group
++22.9   ``scan_in[0]``                                ``u_tile_0_0/scan_in[0]``  scan input  the same, from the upper pin group
++23.1   ``scan_in[5]``                                ``u_tile_1_0/scan_in[1]``  scan input  the same, into tile row 1
++12.7   ``u_splitter.u_lane_b.fine_value[108]``       ``...fine_value[115]/SI``  scan hop    clock to QN (29 ps) with no delay cell against the
+                                                                                             hold time, 8 ps uncertainty and the derated spread
+                                                                                             on a shared leaf buffer
++13.8   ``u_rounder.g_lane[0].u_lane.plan_shift[6]``  ``...out_result[55]/SI``   scan hop    the same
++14.1   ``u_load.op_tready``                          ``u_load.load_bank/SI``    scan hop    the same
++14.4   ``u_recombiner.g_lane[1].align_first``        ``...rmw_first/SI``        scan hop    the same
++14.6   ``u_splitter.u_lane_b.aligned[64]``           ``...aligned[66]/SI``      scan hop    the same
+======  ============================================  =========================  ==========  ==================================================
+
+The first five are setup, the last five hold. Hold is timed in ``func`` on the scan
+data pins too, and the hold repair left these hops above its 10 ps margin. The next
+hold endpoint is a ring input (``ring_in_data[2]``, +17.9 ps), and the worst
+functional setup path is 685.0 ps in sign-off's ``path delay`` group and +13.2 ps in
+the flat timing of the whole engine (``res_tready`` into the rounder's result
+register).
+
+DRC
+---
+
+The changed shapes and vias touch four of the 735 windows of sign-off's DRC on
+the top, the 35 x 21 windows of 9.948 x 9.836 um from the die's origin (run record
+"Masks and DRC windows of the metal-only change"):
+
+=========  ================================  ===================================
 window     box (um)                          judged by
 =========  ================================  ===================================
 14, 9      139.277 88.521 149.225 98.357     the default draw
