@@ -186,8 +186,9 @@ it. Bench runs are named as in the bench's README.
        1.1's top and tile, per cell and per layer and without dates, and the
        change stops when they differ.
      - the start check in ``make signoff`` from a fresh clone (run record
-       "Release 1.2"), and once on a start with one M2 box moved by 1 nm, where
-       it fails (run record "Start check of the metal-only change")
+       "Release run", section Release 1.2), and once on a start with one M2 box
+       moved by 1 nm, where it fails (run record "Start check of the metal-only
+       change")
    * - W2
      - high
      - Spare gates connected on the routed database and routed incrementally
@@ -201,8 +202,8 @@ it. Bench runs are named as in the bench's README.
      - sign-off's frozen check of release 1.2 (base layers, placement, ports,
        pins, pin order, outline, clock tree, M7 to M9 and V7 to V8), the masks
        changed and nets rerouted, and the flat timing check's memory leads and
-       skew on the 1.2 layout held to 1.1's within 1 ps (run record "Release
-       1.2")
+       skew on the 1.2 layout held to 1.1's within 1 ps (run record "Metal-only
+       change of release 1.2")
    * - W3
      - medium
      - With the new wiring in a few of the top's 735 DRC windows and a fifth of
@@ -211,7 +212,9 @@ it. Bench runs are named as in the bench's README.
      - Further draws with other seeds run until every window that holds changed
        wiring has been judged.
      - the DRC draws on the 1.2 GDS, with the windows of the changed wiring
-       listed against the draws that judged them (run record "Release 1.2")
+       listed against the draws that judged them: three of four judged, window
+       15, 10 reached by none of 27 draws, open, with the project's window check
+       standing in (run record "Metal-only change of release 1.2")
    * - W4
      - medium
      - Copying the changed fan-in cone from the resynthesized netlist brings the
@@ -222,8 +225,8 @@ it. Bench runs are named as in the bench's README.
        strobe and ORed into response bits 8 and 1, on the gates of one spare
        group; equivalence proves it against the resynthesized netlist.
      - sign-off's equivalence and RTL checks of release 1.2, and its figures
-       cells added, removed, resized and moved, all 0 (run record "Release
-       1.2")
+       cells added, removed, resized and moved, all 0 (run record "Metal-only
+       change of release 1.2")
    * - W5
      - none
      - If an access to an unmapped address set a status bit, a read of 0x4 in

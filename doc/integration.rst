@@ -5,18 +5,43 @@ The engine ``gemm`` is a hard macro of 348.192 x 206.550 um in ASAP7. Its eight
 ``gemm_tile`` blocks stand in a 2 x 4 array at the southeast corner, its 14 SRAM
 macros stand in the west leg, and the top's own logic fills an L along the west
 and north edges. The datapath runs on ``clk`` at 1.125 GHz and the register ring on
-``ring_clk`` at 100 MHz. These notes describe release 1.1 of the engine and give
+``ring_clk`` at 100 MHz. These notes describe release 1.2 of the engine and give
 what the chip needs to place, route, supply, clock, reset and test the macro from
 its hand-off views.
 
-Every figure here comes from the release run of release 1.1: commit ``da9143e``,
-built from a fresh clone into an empty build folder (run record "Release run").
-Figures marked "views" were read from the hand-off views of that build. The others
-were measured by the whole sign-off runs of both levels on the same layouts and by
-the project's own checks in the same run.
+Release 1.2 is a metal-only change of release 1.1, and every figure of these notes
+outside the section Changes from release 1.1 is the same in both. The figures come
+from the release run of release 1.1 (commit ``da9143e``, run record "Release
+run"), and those of the section Changes from release 1.1 from the release run of
+release 1.2 (commit ``9b9f3ec``, built with the layout scripts of ``f825f94``), both built from a fresh clone into an empty
+build folder. Figures marked "views" were read from the hand-off views of those
+builds. The others were measured by the whole sign-off runs on the same layouts
+and by the project's own checks in the same runs.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
+
+Release 1.2 adds the read-only register REVISION (0x0102) at address 0x4 of node
+0, which the interface document describes. Software that reads 0 there runs on
+release 1.0 or 1.1. Nothing else changed for the chip:
+
+- The outline, every pin (edge, layer, shape and order), the obstructions, the
+  M7 bands and the supply pins of ``gemm.lef`` are those of release 1.1; the
+  project's comparison of the two abstracts passes (run record "Metal-only
+  change of release 1.2").
+- Only the masks M1, V1, M2, V2, M3, V3 and M4 changed, in four DRC windows next
+  to the west edge of tile (0, 0), around x = 139 to 159 um and y = 89 to 108 um.
+  M5 to M9 and V4 to V8, and every cell, are release 1.1's.
+- The clock arrivals, the memory clock leads, the skew, the port budgets, the
+  worst setup and hold paths, the drop and the power are those of release 1.1
+  to 0.1 ps, 0.01% and 0.1 mW. The register ring's response into tile (0, 0)
+  passes one more gate (an AO21 or an OA21), well inside its 10 ns.
+- The top's GDS, netlist, extraction, Liberty views and resolved constraints
+  are built from the changed layout; the tile's views are release 1.1's.
+
+
+Changes from release 1.0 to 1.1
+-------------------------------
 
 Release 1.1 changes only the top's floorplan and its clock tree (the
 specification's sections Floorplan and Clock tree of the top). In the west leg the

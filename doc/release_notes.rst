@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Release 1.2 of Boonville-GEMM is commit ``9b9f3ec``. It adds one read-only
+register, REVISION, at address 0x4 of node 0, and is built as a metal-only change
+of release 1.1's finished top: every cell, spare and filler of 1.1 keeps its place,
+orientation and size, and only wiring on M1 to M4 changed. It was built once from
+a fresh clone into an empty build folder with ``make signoff`` (with
+``--record``) at commit ``f825f94``, which rebuilds release 1.1, signs it off,
+applies the change and signs that off as the level ``gemm_eco``. Commit
+``9b9f3ec`` fixes a fault of the project's flat timing check found in that build
+and changes no layout script; the checks and then ``signoff run --release`` on
+all three levels ran at it in the same build (run record "Release run", section
+Release 1.2). Later commits change documents, the project's own layout
+comparison scripts and a stand-in DRC check only.
+
+The register
+~~~~~~~~~~~~
+
+REVISION reads 0x0102: bits 15:8 give the major release (1) and bits 7:0 the
+minor release (2). A write to it is ignored and its response carries 0x0102. No
+access to it raises a status bit, and addresses 0x5 to 0xF of node 0 still read
+0. Releases 1.0 and 1.1 read 0 at address 0x4, so software takes 0 as "1.0 or
+1.1". No other register, port, budget or unit changed, and the tile is release
+1.1's.
+
+What changed for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Masks: seven masks changed, M1, V1, M2, V2, M3, V3 and M4. The base layers,
+  M5 to M9 and V4 to V8 are those of release 1.1.
+- Views: the top's GDS, netlist, extraction and Liberty views, and the resolved
+  constraints, were built again from the changed layout. The top's LEF keeps
+  every pin, obstruction, M7 band and supply pin of 1.1 (compared in the run
+  record), and the pin order files are the same. The tile's views are 1.1's.
+- Timing: the worst setup and hold of the top, the clock arrivals and the memory
+  clock leads are those of 1.1 to 0.1 ps (run record "Metal-only change of
+  release 1.2").
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure comes from the release run of release 1.2 and equals release
+1.1's, except where the run record "Metal-only change of release 1.2" says
+otherwise: 8 spare gates of group 26 are in use, 16 nets were routed again, and
+the top's wire length grew by 76 um to 476,166 um.
+
+=======================================  ==================================  ========
+figure                                   value                               run
+=======================================  ==================================  ========
+cells added, removed, resized, moved     0, 0, 0, 0                          sign-off
+nets rerouted                            16                                  sign-off
+masks changed                            7 (M1, V1, M2, V2, M3, V3, M4)      checks
+setup at SS in ``func``, tile / top      +31.8 ps / +4.2 ps                  sign-off
+hold at FF in ``func``, tile / top       +10.9 ps / +12.7 ps                 sign-off
+whole flat design, setup / hold          0.0 ps / +11.9 ps in ``func``       checks
+worst functional path, flat, setup       +13.2 ps                            checks
+clock skew across the hierarchy          77.3 ps (target 90 ps)              checks
+memory clock leads                       56.0 to 63.3 ps, each within 0.0    checks
+                                         ps of 1.1's
+static IR drop, tile / top               0.32% / 1.42% (estimate)            sign-off
+power on the workload at TT              172.1 mW (estimate)                 sign-off
+=======================================  ==================================  ========
+
+Open or not judged
+~~~~~~~~~~~~~~~~~~
+
+The limits listed for release 1.1 below stand for 1.2 too. DRC judges a fifth of
+the top's windows in each draw, and seldom a window that a tile fills. Of the four
+windows that hold the changed wiring, three were judged by draws on the 1.2 GDS
+(the default draw and seed 8). Window 15, 10, four fifths tile (0, 0), was reached
+by none of 27 draws; it stands open in ``signoff/pending``, and the project's
+window check, the kit's deck on the same clip of the 1.1 and 1.2 GDS, found no
+new marker there (run record "Metal-only change of release 1.2", section DRC).
+The model has no registers, so REVISION is checked by the bench's own register
+model only.
+
 Version 1.1
 -----------
 

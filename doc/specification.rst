@@ -12,9 +12,11 @@ array. The ports, stream formats and registers are given in the interface
 document; this document gives the function, the units and their timing, the
 memories, the clocks and resets, and the floorplan.
 
-This document describes version 1.1 of the engine. Version 1.1 changes the top's
-floorplan and clock tree only (sections Clock tree of the top and Floorplan): the
-function, the ports, the tile and the RTL are those of version 1.0.
+This document describes version 1.2 of the engine. Version 1.1 changed the top's
+floorplan and clock tree only (sections Clock tree of the top and Floorplan), and
+version 1.2 adds the read-only REVISION register to the top's node as a
+metal-only change of version 1.1's layout (section Revision register). The
+function of the datapath, the ports and the tile are those of version 1.0.
 
 ``TILE_ROWS``, the MAC rows per tile, is a constant of the package ``gemm_pkg``
 and is 8. It may lie between 6 and 8 and is never overridden at an instance.

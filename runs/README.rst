@@ -284,3 +284,69 @@ The record of each run that decided something is linked in the last column.
      - 17,049 / 65,979 (+ 180 / 620 spares)
      -
      - `floorplan study <floorplan_study.rst>`_
+   * - eco-route-1
+     - gemm
+     - release 1.2: the 16 changed nets routed anew on M2 to M4 with every other net held; the old bit-8 response wire lost its M5 jog, so M5 and V4 would have changed
+     -
+     -
+     -
+     - none
+     - 0 on the changed nets
+     - 65,979, 8 spare gates in use
+     -
+     - `metal-only change <revision_eco.rst>`_
+   * - eco-route-2
+     - gemm
+     - the bit-8 response wire cut so that its jog stays, router up to M5 without blockages: 45 um of new M5
+     -
+     -
+     -
+     - none
+     - 0
+     -
+     -
+     - `metal-only change <revision_eco.rst>`_
+   * - eco-route-3
+     - gemm
+     - M5 blocked round the kept jog with the hole 10 nm inside it: the router ripped the jog up and the upper-metal check failed, as it must
+     -
+     -
+     -
+     - none
+     - failed
+     -
+     -
+     - `metal-only change <revision_eco.rst>`_
+   * - eco-1.2
+     - gemm_eco
+     - release 1.2 in the working build: M5 blocked 0.1 um clear of the kept jog, new wires on M2 to M4, jog kept; frozen, equivalence, RTL and every other check but DRC (drawn apart) pass; masks M1, V1, M2, V2, M3, V3, M4
+     - +4.2
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 17,049 / 65,979 (+ 180 / 620 spares)
+     - 2,582 / 9,980
+     - `metal-only change <revision_eco.rst>`_
+   * - release-1.2
+     - all three
+     - release 1.2 from an empty build (``make signoff`` at ``f825f94``, the checks again at ``9b9f3ec`` after a fault of the flat check, the release bars at ``9b9f3ec``): SIGNOFF PASS on gemm_tile, gemm and gemm_eco, checks pass
+     - +31.8 / +4.2
+     - 0
+     - +10.9 / +12.7
+     - none
+     - 0
+     - 17,049 / 65,979 (+ 180 / 620 spares)
+     - 2,582 / 9,980
+     - `release run <release_run.rst>`_
+   * - drc-draws-1.2
+     - gemm_eco
+     - DRC draws on the 1.2 GDS: the default and seed 8 to the end, both PASS; seeds 2 to 27 otherwise stopped once their windows missed 15, 9 and 15, 10; window 15, 10 reached by none, the window check on its clip passes
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `metal-only change <revision_eco.rst>`_
