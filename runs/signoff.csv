@@ -13,6 +13,20 @@ gemm,setup_slack_ns,0.004244
 gemm,synth_cells,45303
 gemm,timed_endpoints,63790
 gemm,wire_length_um,476090
+gemm_eco,bench_tile_cycles,2066
+gemm_eco,cell_area_um2,9979.65
+gemm_eco,core_area_um2,71188
+gemm_eco,die_area_um2,71919.1
+gemm_eco,excepted_endpoints,32
+gemm_eco,exceptions,14
+gemm_eco,hold_slack_ns,0.012703
+gemm_eco,max_delays_ns,0.889
+gemm_eco,period_ns,0.889
+gemm_eco,power_mw,172.075
+gemm_eco,setup_slack_ns,0.004244
+gemm_eco,synth_cells,45505
+gemm_eco,timed_endpoints,63790
+gemm_eco,wire_length_um,476166
 gemm_tile,bench_tile_cycles,2066
 gemm_tile,cell_area_um2,2582.42
 gemm_tile,core_area_um2,3602.78
