@@ -37,7 +37,9 @@ What changed for the integrator
   every pin, obstruction, M7 band and supply pin of 1.1 (compared in the run
   record), and the pin order files are the same. The tile's views are 1.1's.
 - Timing: the worst setup and hold of the top, the clock arrivals and the memory
-  clock leads are those of 1.1 to 0.1 ps (run record "Metal-only change of
+  clock leads are those of 1.1 to 0.1 ps, and the port arcs of the Liberty views
+  those of 1.1 to 0.01 ps; the minimum period of ``ring_clk`` in the views rose
+  from 813.6 to 816.1 ps at SS (run record "Metal-only change of
   release 1.2").
 
 Main figures

@@ -115,6 +115,11 @@ holds the same 589 pins with the same shapes and the same obstructions as 1.1's
 ``flow/lef_compare.py`` passes on the two abstracts (all eleven M7 bands and the
 63 supply straps in place).
 
+The Liberty views of the changed top (release run, ``make handoff``) give the
+same port arcs as 1.1's to 0.01 ps. The minimum period of ``ring_clk`` in them
+rose from 813.6 to 816.1 ps at SS, since the node's response now passes the AO21
+on its way into tile (0, 0), against the ring clock's 10 ns.
+
 =========================================  =====================  ==============================
 figure                                     release 1.1            release 1.2
 =========================================  =====================  ==============================
