@@ -1,7 +1,92 @@
 Release run
 ===========
 
-This record holds the release runs of version 1.1 and, below it, of version 1.0.
+This record holds the release runs of versions 1.2, 1.1 and 1.0, newest first.
+
+Release 1.2
+-----------
+
+The release candidate of version 1.2, commit ``f825f94``, was cloned into a new
+folder whose build folder was new and empty. In it ran, one after the other::
+
+  make signoff THREADS=4 TOP_THREADS=4 CHECK_THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_OPTIONS=--record
+  signoff run signoff/gemm_tile.toml --release -j 8 --out build/release/gemm_tile
+  signoff run signoff/gemm.toml --release -j 8 --out build/release/gemm
+  signoff run signoff/gemm_eco.toml --release -j 8 --out build/release/gemm_eco
+  make handoff THREADS=4 TOP_THREADS=4
+
+``make signoff`` rebuilt release 1.1 at both levels, signed both off, passed the
+start check against the fingerprints of release 1.1, applied the change and signed
+off the changed top ``gemm_eco``. Its layouts are the working build's files byte
+for byte (the GDS of both tops compared by SHA-256), and its routed pictures equal
+the committed ones, those of release 1.1 included.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ended after 2 hours 28 minutes of wall time, with a peak of 13.6
+GB; DRC draws of other seeds and the project's window check ran beside it::
+
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Of the change's own checks, ``frozen`` passed 12 of 12 items (cells added,
+removed, resized and moved 0, nets rerouted 16), ``faults`` 16 of 16, and the
+default DRC draw judged windows 14, 9 and 14, 10 of the changed wiring with 0
+violations.
+
+The project's checks then failed: the flat timing check stopped before its
+verdict line on both layouts, after every judgment had been printed, because the
+search for the worst functional path (added in commit ``9041399``) overwrote the
+variable that held the check's start time. Commit ``9b9f3ec`` fixes the check and
+changes no layout script; the clone was brought to it, and the checks ran again
+in the same build::
+
+  checks: 5 passed, 0 failed                      (on the layout of 1.2)
+  flat_timing: PASS ... (on the layout of 1.1)
+  clock_compare: 22 memory leads, largest change 0.0 ps; skew 77.3 -> 77.3 ps (tolerance 1.0 ps)
+  clock_compare: PASS
+
+The release runs, at commit ``9b9f3ec`` in the same build::
+
+  SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gemm_eco (report.json): 32 passed; not applicable: antenna, rebuilt
+
+The tile's release run took 16 minutes 43 seconds. Those of ``gemm`` (57 minutes
+36 seconds) and ``gemm_eco`` (about 69 minutes) ran side by side, the second
+started by hand; the script's own later start of ``gemm_eco`` was refused, since
+the first held its folder, and its message overwrote the first run's console log,
+so ``gemm_eco``'s verdict was read from its ``report.json``. Nothing stood on the
+list of open items, and the ``record`` check passed at all three levels. ``make
+handoff``, run in the same build while the release runs of the tops went on, built
+the 22 hand-off views in 3 minutes 24 seconds.
+
+Figures
+~~~~~~~
+
+The figures of ``gemm_tile`` and ``gemm`` equal those of release 1.1 to the last
+digit that ``runs/signoff.csv`` keeps. Those of ``gemm_eco`` differ from
+``gemm``'s only in the wire length (476,166 against 476,090 um) and the
+synthesized cells (45,505 against 45,303, from the resynthesized 1.2 netlist);
+the run record "Metal-only change of release 1.2" compares both.
+
+::
+
+  flat_timing: func  whole design setup      0.0 ps (SS), scan_in[2] to u_tile_0_0/g_row[0].g_col[0].u_cell.shadow[21]$_DFFE_PP_/SI
+  flat_timing: func  functional paths setup     13.2 ps (SS), res_tready to u_rounder.res_tdata[185]$_DFFE_PP_/D
+  flat_timing: func  whole design hold      11.9 ps (FF)
+  flat_timing: clk skew 77.3 ps over 36601 sinks (limit 90), latest flop 14.0 ps after the mean (at most 25),
+    memory leads outside 55 to 65 ps: 0, insertion 437.0 ps at 22512 tile flops (limit 595)
+
+Not checked
+~~~~~~~~~~~
+
+Window 15, 10 of the top, which holds changed wiring, was judged by no DRC draw
+(run record "Metal-only change of release 1.2"); the project's window check stands
+in. The hand-off views were judged by no check beyond those that sign-off makes on
+the layouts.
 
 Release 1.1
 -----------
