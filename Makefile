@@ -17,6 +17,9 @@ include flow/tile.mk
 -include flow/eco_source.mk
 -include flow/eco_start.mk
 -include flow/eco.mk
+-include flow/release_guards.mk
+-include flow/grade_source.mk
+-include flow/grade.mk
 -include flow/grade_checks.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
