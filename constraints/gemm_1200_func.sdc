@@ -46,9 +46,11 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_data[*] ring_out_val
 # in func scan_en is low, so the scan inputs reach only the unselected inputs of the chains' first scan
 # multiplexers and carry no data; their budget is the engine's own, and they take that of the west
 # edge where they enter, the result stream's 355 ps, in place of the operand stream's 445 ps
+# The scan outputs carry no data in func either, and the top's own chains leave by the east edge from
+# registers in the west leg, so they take the same 355 ps.
 set_input_delay {*}$core_clock -max 355 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_scan_in[*]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_scan_in[*]}]

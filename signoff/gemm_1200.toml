@@ -33,8 +33,8 @@ lef = "build/gemm_tile_1200/gemm_tile.lef"
 gds = "build/gemm_tile_1200/6_final.gds"
 lib = { slow = "build/gemm_tile_1200/gemm_tile_slow.lib", typical = "build/gemm_tile_1200/gemm_tile_typical.lib", fast = "build/gemm_tile_1200/gemm_tile_fast.lib" }
 
-# scan ports: in func the inputs take the west edge's budget, since scan_en is low and they carry no
-# data, and the outputs that of the operand stream; the ring's budget in shift
+# scan ports: in func they take the west edge's budget, since scan_en is low and they carry no data;
+# the ring's budget in shift
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -43,7 +43,7 @@ input_ns = [0.0, 0.355]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.355]
 
 [[timing.port]]
 name = "scan_en"
