@@ -144,6 +144,8 @@ REVISION is new in release 1.2. Releases 1.0 and 1.1 do not map address 0x4 and
 read 0 there, so software takes 0 as release 1.0 or 1.1. A write to REVISION is
 ignored and its response carries 0x0102. No access to it raises a status bit, and
 addresses 0x5 to 0xF of node 0 still read 0.
+The 1.2 GHz grade (release 1.3) has the same register, which reads 0x0103 (minor
+release 3 in bits 7:0), and a write to it is answered with 0x0103.
 
 Tile node registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -238,6 +238,8 @@ answered with 0x0102, and no access to it raises a status bit. Releases 1.0 and 
 read 0 at 0x4. Release 1.2 is a metal-only change of release 1.1's finished top, so
 its RTL and testbench are a patch (``eco/revision.patch``) that make applies to a
 copy of the sources, and the released files stay as they are.
+The 1.2 GHz grade (release 1.3) is a new layout of release 1.2's function, so its
+REVISION reads 0x0103 (minor release 3), and a write to it is answered with 0x0103.
 
 Schedule and throughput
 -----------------------
