@@ -24,6 +24,14 @@ FLAT_TOP_SPEF ?= build/gemm/6_final.spef
 FLAT_TILE_NETLIST ?= build/gemm_tile/6_final.v
 FLAT_TILE_SPEF ?= build/gemm_tile/6_final.spef
 
+# sources of the four-state run
+FOUR_STATE_RTL ?= $(RTL)
+
+# abstract and scan chains of each level
+CHECK_TILE_LEF ?= build/gemm_tile/gemm_tile.lef
+TILE_CHAINS ?= build/gemm_tile/scan_chains.txt
+TOP_CHAINS ?= build/gemm/scan_chains.txt
+
 # furthest build targets of each level
 TILE_GOAL := $(if $(shell grep -s '^tile-final:' flow/tile.mk),tile-final,tile-place)
 TOP_GOAL := $(if $(shell grep -s '^top-final:' flow/top.mk),top-final,top-place)
@@ -36,7 +44,7 @@ cell-count: build/gemm_tile/6_final.def build/gemm/6_final.def
 
 check-four_state:
 	@mkdir -p $(CHECKS_DIR)/four_state
-	@printf '%s\n' $(RTL) $(sort $(wildcard tb/cells/*.v tb/macros/*.v)) tests/four_state/four_state_tb.sv \
+	@printf '%s\n' $(FOUR_STATE_RTL) $(sort $(wildcard tb/cells/*.v tb/macros/*.v)) tests/four_state/four_state_tb.sv \
 	  > $(CHECKS_DIR)/four_state/files.f
 	@$(call simulate_rtl,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECK_SEED),$(CHECKS_DIR)/four_state/run.log,\
 	  +operands=tests/cases/short.op.hex); status=$$?; \
@@ -47,7 +55,7 @@ check-slvt_share:
 	@python3 flow/checks/slvt_share.py gemm_tile=$(TILE_LAYOUT) gemm=$(TOP_LAYOUT)
 
 check-pin_offset:
-	@python3 flow/checks/pin_offset.py build/gemm_tile/gemm_tile.lef $(TOP_LAYOUT)
+	@python3 flow/checks/pin_offset.py $(CHECK_TILE_LEF) $(TOP_LAYOUT)
 
 check-flat_timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
@@ -63,10 +71,10 @@ check-scan_shift:
 	for level in $(SIGNOFF_LEVELS); do \
 	  folder=$(CHECKS_DIR)/scan/$$level; \
 	  if [ $$level = gemm ]; then \
-	    arguments="--netlist $(TOP_GATES) --netlist $(TILE_GATES) --chains build/gemm/scan_chains.txt --scan-enable scan_en \
+	    arguments="--netlist $(TOP_GATES) --netlist $(TILE_GATES) --chains $(TOP_CHAINS) --scan-enable scan_en \
 	      $(addprefix --model ,$(sort $(wildcard tb/macros/*.v)))"; \
 	  else \
-	    arguments="--netlist $(TILE_GATES) --chains build/gemm_tile/scan_chains.txt --scan-enable scan_en_in"; \
+	    arguments="--netlist $(TILE_GATES) --chains $(TILE_CHAINS) --scan-enable scan_en_in"; \
 	  fi; \
 	  if python3 flow/checks/scan_shift.py --top $$level $$arguments --out $$folder; then \
 	    $(call simulate_cells,$$folder/files.f,scan_tb,$(CHECK_SEED),$$folder/run.log); status=$$?; \
