@@ -1,8 +1,32 @@
 set start [clock seconds]
-set skew_limit 90
-set insertion_limit 595
 
-# views of both levels
+# settings
+# The constraints, the period and the limits can be set from the environment. Their defaults are those
+# of releases 1.1 and 1.2, so that these are judged as before. The period is the one that the functional
+# constraints must give clk.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set period [setting FLAT_PERIOD 889]
+set skew_limit [setting FLAT_SKEW_LIMIT 90]
+set late_limit [setting FLAT_LATE_LIMIT 25]
+set insertion_limit [setting FLAT_INSERTION_LIMIT 595]
+set lead_window [setting FLAT_LEAD_WINDOW {55 65}]
+foreach value [list $period $skew_limit $late_limit $insertion_limit {*}$lead_window] {
+  if {![string is double -strict $value]} {
+    puts "flat_timing: FAIL, setting '$value' is not a number"
+    exit 1
+  }
+}
+if {[llength $lead_window] != 2} {
+  puts "flat_timing: FAIL, FLAT_LEAD_WINDOW ($lead_window) is not a pair of leads"
+  exit 1
+}
+
+# views of both levels, and the constraints of each mode
 set views {}
 foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
   set path [expr {[info exists ::env($name)] ? $::env($name) : ""}]
@@ -11,6 +35,13 @@ foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
     exit 1
   }
   dict set views $name $path
+}
+set modes [list shift [setting FLAT_SHIFT_SDC constraints/gemm_shift.sdc] func [setting FLAT_FUNC_SDC constraints/gemm_func.sdc]]
+foreach {mode constraints} $modes {
+  if {![file readable $constraints]} {
+    puts "flat_timing: FAIL, the constraints of $mode ($constraints) cannot be read"
+    exit 1
+  }
 }
 
 # libraries by corner
@@ -53,7 +84,7 @@ proc path_ends {path} {
 set failed 0
 set worst_setup ""
 set worst_hold ""
-foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/gemm_func.sdc} {
+foreach {mode constraints} $modes {
   link_design gemm
   if {[llength [all_clocks]]} {
     puts "flat_timing: FAIL, clocks of the previous mode remain after linking for $mode"
@@ -81,6 +112,14 @@ foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/ge
   set ::clock_tree_built 1
   read_sdc $constraints
   set_propagated_clock [all_clocks]
+  if {$mode eq "func"} {
+    set clock_period [get_property [get_clocks clk] period]
+    puts [format "flat_timing: func  constraints %s, clk period %g ps (expected %g)" $constraints $clock_period $period]
+    if {abs($clock_period - $period) > 0.01} {
+      puts "flat_timing: FAIL, the constraints of func give clk a period other than $period ps"
+      exit 1
+    }
+  }
 
   # seams
   # each seam is judged on the paths that cross it in either direction, setup at SS and hold at FF
@@ -188,8 +227,6 @@ foreach {mode constraints} {shift constraints/gemm_shift.sdc func constraints/ge
 # that mean, so that the skew stays within 90 ps. Both parts are judged at SS, and the arrivals of
 # each class are reported at SS and FF: the top's flops, its port registers (those that a port reaches
 # or that reach a port, in the top or in a tile), the tile flops and the memory clock pins.
-set lead_window {55 65}
-set late_limit 25
 set sinks [all_registers -clock_pins -clock clk]
 set memory_pins {}
 set memory_inputs {}
@@ -325,7 +362,7 @@ foreach entry [lsort -index 1 [dict get $arrivals slow memory]] {
   puts [format "flat_timing: SS memory clock %-36s %7.1f ps, %5.1f ps before the flop mean%s" $name $arrival $lead \
     [expr {$inside ? "" : ", outside $lead_window"}]]
 }
-puts [format "flat_timing: clk skew %.1f ps over %d sinks (limit %d), latest flop %.1f ps after the mean (at most %d), memory leads outside %d to %d ps: %d, insertion %.1f ps at %d tile flops (limit %d)" \
+puts [format "flat_timing: clk skew %.1f ps over %d sinks (limit %g), latest flop %.1f ps after the mean (at most %g), memory leads outside %g to %g ps: %d, insertion %.1f ps at %d tile flops (limit %g)" \
   $skew $read $skew_limit $late $late_limit {*}$lead_window $leads_outside $insertion $tile_sinks $insertion_limit]
 if {$skew > $skew_limit || $late > $late_limit || $leads_outside || $insertion > $insertion_limit} {
   set failed 1
