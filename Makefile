@@ -17,6 +17,7 @@ include flow/tile.mk
 -include flow/eco_source.mk
 -include flow/eco_start.mk
 -include flow/eco.mk
+-include flow/grade_timing.mk
 -include flow/release_guards.mk
 -include flow/grade_source.mk
 -include flow/grade.mk
