@@ -350,3 +350,14 @@ The record of each run that decided something is linked in the last column.
      -
      -
      - `metal-only change <revision_eco.rst>`_
+   * - grade-start
+     - both, and flat
+     - release 1.2's finished layouts timed at 833 ps with the grade's constraints, no change (``1a3fcd6``)
+     - -30.7 / -37.4 (flat -42.8)
+     - -2,118.1 / -1,932.2
+     - +11.7 / +12.8 (flat +11.9)
+     -
+     -
+     - 17,049 / 65,979 (+ 180 / 620 spares)
+     - 2,582 / 9,980
+     - `release 1.2 at 833 ps <grade_start.rst>`_
