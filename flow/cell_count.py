@@ -30,23 +30,21 @@ def components(def_path):
     sys.exit(f"cell_count: no COMPONENTS section in {def_path}")
 
 
+def kind_of(name, master):
+    if master.startswith(PHYSICAL):
+        return "tap, fill and decap (not counted)"
+    if master.startswith(BLOCKS):
+        return "memories and tiles (not counted)"
+    for label, pattern in ADDED:
+        if re.match(pattern, name):
+            return label
+    return "tie cells" if master.startswith("TIE") else "synthesized logic"
+
+
 def classify(def_path):
     counts = Counter()
     for name, master in components(def_path):
-        if master.startswith(PHYSICAL):
-            counts["tap, fill and decap (not counted)"] += 1
-            continue
-        if master.startswith(BLOCKS):
-            counts["memories and tiles (not counted)"] += 1
-            continue
-        kind = "synthesized logic"
-        if master.startswith("TIE"):
-            kind = "tie cells"
-        for label, pattern in ADDED:
-            if re.match(pattern, name):
-                kind = label
-                break
-        counts[kind] += 1
+        counts[kind_of(name, master)] += 1
     if not counts:
         sys.exit(f"cell_count: no cells in {def_path}")
     return counts
