@@ -22,6 +22,7 @@ include flow/tile.mk
 -include flow/grade_source.mk
 -include flow/grade.mk
 -include flow/grade_checks.mk
+-include flow/grade_report.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
 
