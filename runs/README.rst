@@ -361,3 +361,14 @@ The record of each run that decided something is linked in the last column.
      - 17,049 / 65,979 (+ 180 / 620 spares)
      - 2,582 / 9,980
      - `release 1.2 at 833 ps <grade_start.rst>`_
+   * - release-guards
+     - gemm_tile, gemm, gemm_eco
+     - guards of releases 1.1 and 1.2 in the working build: 1.2's GDS matches its fingerprint and the 22 hand-off views of each release match their hashes (PASS, 129 s), each comparison seen failing once on an altered copy
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release guards <release_guards.rst>`_
