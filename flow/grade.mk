@@ -11,7 +11,10 @@ GRADE_SCRIPTS := $(sort $(wildcard flow/grade/*.tcl))
 CLEAN_DIRS += $(GRADE_TILE) $(GRADE_TOP)
 
 # flow copy
-GRADE_FLOW_INPUTS := $(sort $(wildcard flow/*.tcl tools/*.tcl constraints/*.sdc)) $(GRADE_SCRIPTS)
+GRADE_FLOW_SCRIPTS := flow/common.tcl flow/spares.tcl flow/spare_cells.tcl $(sort $(wildcard flow/tile_*.tcl flow/top_*.tcl)) \
+  tools/stream.tcl tools/stream_top.tcl
+GRADE_FLOW_INPUTS := $(GRADE_FLOW_SCRIPTS) constraints/gemm_tile_1200_func.sdc constraints/gemm_tile_shift.sdc \
+  constraints/gemm_1200_func.sdc constraints/gemm_1200_shift.sdc /opt/signoff/sdc.tcl $(GRADE_SCRIPTS)
 
 $(GRADE_FLOW)/stamp: FORCE
 	@mkdir -p $(GRADE_FLOW)
@@ -21,8 +24,8 @@ $(GRADE_FLOW)/stamp: FORCE
 $(GRADE_FLOW)/ready: $(GRADE_FLOW)/stamp
 	rm -rf $(GRADE_FLOW)/flow $(GRADE_FLOW)/tools $(GRADE_FLOW)/constraints $@
 	mkdir -p $(GRADE_FLOW)/flow $(GRADE_FLOW)/tools $(GRADE_FLOW)/constraints
-	cp flow/*.tcl $(GRADE_FLOW)/flow/
-	cp tools/*.tcl $(GRADE_FLOW)/tools/
+	cp $(filter flow/%,$(GRADE_FLOW_SCRIPTS)) $(GRADE_FLOW)/flow/
+	cp $(filter tools/%,$(GRADE_FLOW_SCRIPTS)) $(GRADE_FLOW)/tools/
 	cp constraints/gemm_tile_1200_func.sdc $(GRADE_FLOW)/constraints/gemm_tile_func.sdc
 	cp constraints/gemm_tile_shift.sdc $(GRADE_FLOW)/constraints/gemm_tile_shift.sdc
 	cp constraints/gemm_1200_func.sdc $(GRADE_FLOW)/constraints/gemm_func.sdc
@@ -242,3 +245,23 @@ grade-top-route: $(GRADE_TOP)/5_3_eco.odb
 grade-top-final: $(GRADE_TOP)/6_final.def $(GRADE_TOP)/6_final.gds $(GRADE_TOP)/gemm_slow.lib $(GRADE_TOP)/gemm_func.sdc \
   doc/images/gemm_1200_routed.png
 grade-final: grade-tile-final grade-top-final
+
+# project checks on the grade's layouts
+# the checks of releases 1.1 and 1.2 with the grade's views, then flat timing at the grade's period, the
+# drop-in comparison with release 1.2's top and the top's own share of the power
+
+GRADE_CHECK_LAYOUT := TILE_LAYOUT=$(GRADE_TILE)/6_final.def TOP_LAYOUT=$(GRADE_TOP)/6_final.def \
+  TILE_GATES=$(GRADE_TILE)/6_final.v TOP_GATES=$(GRADE_TOP)/6_final.v CHECK_TILE_LEF=$(GRADE_TILE)/gemm_tile.lef \
+  TILE_CHAINS=$(GRADE_TILE)/scan_chains.txt TOP_CHAINS=$(GRADE_TOP)/scan_chains.txt \
+  FOUR_STATE_RTL='$(addprefix $(GRADE_TOP)/src/,$(RTL))' CHECKS_DIR=$(GRADE_CHECKS_DIR) \
+  CHECKS='four_state slvt_share pin_offset scan_shift'
+
+.PHONY: grade-checks
+grade-checks:
+	@mkdir -p $(GRADE_CHECKS_DIR) && rm -f $(GRADE_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory checks $(GRADE_CHECK_LAYOUT) || echo checks >> $(GRADE_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing-1200 || echo flat_timing >> $(GRADE_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-dropin || echo dropin >> $(GRADE_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-power_share || echo power_share >> $(GRADE_CHECKS_DIR)/failed
+	@if [ -s $(GRADE_CHECKS_DIR)/failed ]; then echo "grade-checks: failed in $$(cat $(GRADE_CHECKS_DIR)/failed | xargs)"; exit 1; fi
+	@echo "grade-checks: PASS"
