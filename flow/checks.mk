@@ -96,24 +96,47 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels of release 1.1 to GDS and their sign-off, then the metal-only change of release 1.2, its
-# sign-off and the checks on its layout, with its clock arrivals held to 1.1's
+# every release from a clean build: release 1.1's two levels, the metal-only change of release 1.2 and the
+# 1.2 GHz grade, each to GDS with its sign-off and the project's checks on its layouts
+# Release 1.1's tile is built first, since the grade's top is synthesized against its view. The released
+# chain and the grade then run side by side; the grade's make is told never to remake the files of
+# release 1.1 that it reads, so the two never build the same file. Releases 1.1 and 1.2 are then held to
+# their fingerprints and view hashes, and the grade to release 1.2's slot.
 # A failed build stops the run, and every sign-off and check runs even when an earlier one fails. Make
 # runs each line that holds a recursive make even under -n, so the sign-off command stands on a line of
 # its own and the failures are gathered in a file.
+SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
+GRADE_READS_RELEASED := -o $(SYNTH_DIR)/gemm_tile.v -o $(TILE_DIR)/gemm_tile_slow.lib
+
+.PHONY: signoff-released signoff-grade
 signoff:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TILE_GOAL)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory -j 2 signoff-released signoff-grade
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory release-guards || echo release-guards >> $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
+	python3 flow/cell_count.py $(GRADE_TILE)/6_final.def $(GRADE_TOP)/6_final.def > $(GRADE_CHECKS_DIR)/cells.txt \
+	  && cat $(GRADE_CHECKS_DIR)/cells.txt || echo cell-count-1.3 >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed in $$(cat $(SIGNOFF_FAILED) | xargs)"; exit 1; fi
+
+# release 1.1, then release 1.2 with its checks and its clock arrivals held to 1.1's
+signoff-released:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TOP_GOAL)
-	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/signoff.failed
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(CHECKS_DIR)/signoff.failed; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final eco-synth || echo eco-final >> $(CHECKS_DIR)/signoff.failed
-	signoff run signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(CHECKS_DIR)/signoff.failed
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-checks || echo checks >> $(CHECKS_DIR)/signoff.failed
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing || echo flat_timing-1.1 >> $(CHECKS_DIR)/signoff.failed
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final eco-synth || echo eco-final >> $(SIGNOFF_FAILED)
+	signoff run signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-checks || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing || echo flat_timing-1.1 >> $(SIGNOFF_FAILED)
 	python3 flow/checks/clock_compare.py $(CHECKS_DIR)/flat_timing/run.log build/checks_eco/flat_timing/run.log \
-	  || echo clock_compare >> $(CHECKS_DIR)/signoff.failed
+	  || echo clock_compare >> $(SIGNOFF_FAILED)
 	python3 flow/cell_count.py build/gemm_tile/6_final.def build/gemm_eco/6_final.def > $(CHECKS_DIR)/cells.txt \
-	  && cat $(CHECKS_DIR)/cells.txt || echo cell-count >> $(CHECKS_DIR)/signoff.failed
-	@if [ -s $(CHECKS_DIR)/signoff.failed ]; then echo "signoff: failed in $$(cat $(CHECKS_DIR)/signoff.failed | xargs)"; exit 1; fi
+	  && cat $(CHECKS_DIR)/cells.txt || echo cell-count >> $(SIGNOFF_FAILED)
+
+# the grade's tile and its sign-off, then its top, which the tile's whole run must precede
+signoff-grade:
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-tile-final
+	signoff run signoff/gemm_tile_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_1200 >> $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-top-final
+	signoff run signoff/gemm_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_1200 >> $(SIGNOFF_FAILED)

@@ -265,3 +265,27 @@ grade-checks:
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-power_share || echo power_share >> $(GRADE_CHECKS_DIR)/failed
 	@if [ -s $(GRADE_CHECKS_DIR)/failed ]; then echo "grade-checks: failed in $$(cat $(GRADE_CHECKS_DIR)/failed | xargs)"; exit 1; fi
 	@echo "grade-checks: PASS"
+
+# hand-off views of the grade
+# the same set as release 1.2's, in a folder of its own; the top's outline, pins, bands and supply shapes
+# are release 1.2's, and its timing views and extraction are the grade's
+GRADE_HANDOFF := build/handoff_1.3
+CLEAN_DIRS += $(GRADE_HANDOFF)
+
+.PHONY: handoff-1.3
+handoff: handoff-1.3
+handoff-1.3: grade-final
+	rm -rf $(GRADE_HANDOFF) && mkdir -p $(GRADE_HANDOFF)
+	cp $(GRADE_TOP)/6_final.gds $(GRADE_HANDOFF)/gemm.gds
+	cp $(GRADE_TOP)/gemm.lef $(GRADE_HANDOFF)/gemm.lef
+	cp $(GRADE_TOP)/6_final.v $(GRADE_HANDOFF)/gemm.v
+	for corner in slow typical fast; do cp $(GRADE_TOP)/6_final.spef $(GRADE_HANDOFF)/gemm_$$corner.spef; done
+	cp $(GRADE_TOP)/scan_chains.txt $(GRADE_HANDOFF)/gemm_scan_chains.txt
+	cp $(GRADE_TOP)/gemm_func.sdc $(GRADE_TOP)/gemm_shift.sdc $(GRADE_HANDOFF)/
+	cp $(GRADE_TOP)/gemm_slow.lib $(GRADE_TOP)/gemm_typical.lib $(GRADE_TOP)/gemm_fast.lib $(GRADE_HANDOFF)/
+	cp $(GRADE_TILE)/gemm_tile.lef $(GRADE_TILE)/gemm_tile_slow.lib $(GRADE_TILE)/gemm_tile_typical.lib \
+	  $(GRADE_TILE)/gemm_tile_fast.lib $(GRADE_HANDOFF)/
+	cp $(GRADE_TILE)/6_final.v $(GRADE_HANDOFF)/gemm_tile.v
+	for corner in slow typical fast; do cp $(GRADE_TILE)/6_final.spef $(GRADE_HANDOFF)/gemm_tile_$$corner.spef; done
+	python3 flow/pin_order.py $(GRADE_TILE)/gemm_tile.lef $(GRADE_TILE)/6_final.def $(GRADE_HANDOFF)/gemm_tile_pin_order.csv
+	python3 flow/pin_order.py $(GRADE_TOP)/gemm.lef $(GRADE_TOP)/6_final.def $(GRADE_HANDOFF)/gemm_pin_order.csv
