@@ -99,3 +99,24 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_top_ring.u_reset_sync.meta"]
 reason = "the ring reset is asserted and released asynchronously at the port and synchronized by two flops before it resets the ring_clk domain synchronously"
+
+# faults of the grade's revision value, planted in the patched copy
+[[fault]]
+name = "revision_bit_0_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0102/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_1_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0101/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_8_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0003/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_9_set"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0303/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"

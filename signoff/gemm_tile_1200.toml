@@ -64,3 +64,24 @@ reason = "scan flops are swapped in after the floorplan and their chains stitche
 scheme = "synchroniser"
 from = ["u_ring.clear_request", "u_ring.enable_bit", "u_ring.u_status.acknowledge", "u_ring.u_status.sticky"]
 reason = "single-bit levels into the two-flop synchronizers of gemm_sync: the enable and the clear request into clk, the sticky status and the clear acknowledge into ring_clk"
+
+# faults of the grade's revision value, planted in the patched copy
+[[fault]]
+name = "revision_bit_0_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0102/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_1_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0101/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_8_lost"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0003/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
+
+[[fault]]
+name = "revision_bit_9_set"
+build = '''perl -0pi -e "s/REVISION = 16'h0103/REVISION = 16'h0303/ or die" build/gemm_1200/src/rtl/gemm_pkg.sv'''
+fails = "bench"
