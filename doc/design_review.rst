@@ -235,3 +235,112 @@ it. Bench runs are named as in the bench's README.
        (interface, section Register ring), and the patch does not touch STATUS.
      - the 1.2 testbench's revision tests, which read STATUS after their
        accesses
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+The plan's section on the 1.2 GHz grade was read in the same way before its layout
+work started, and gave the cases X1 to X5. Run grade-1 is the working build of the
+grade with the layout scripts of commit ``76238ad`` (run record "Closing the 1.2 GHz
+grade"). A case whose cover has not yet run on the grade says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - X1
+     - high
+     - The comparison of abstracts that judged release 1.1 looks only at the gaps
+       between the M7 obstructions and at the wide supply shapes, by x. It passed
+       1.0 against 1.1 although the outline, the operand and result pins and
+       ``scan_en`` had moved. The top's pins were placed by a placer inside regions
+       wider than their groups (the 259 result pins span 24.8 um and sit about
+       29 um above the end of their region), so a resynthesized grade can land
+       ``res_tdata`` a few tracks away, pass, and break the chip's routes to all
+       32 engines.
+     - Every pin of the grade's top is placed one by one from release 1.2's pin
+       order (name, layer and track), and the floorplan stops on a pin that the
+       order leaves without a place. The drop-in check compares the size, every
+       pin with its rectangles, the shapes of both supply nets and the pin order
+       files, besides the M7 bands.
+     - ``make check-dropin`` on the abstracts of release 1.2 and the grade, which
+       ``make signoff`` runs. Not yet run on the grade. ``make
+       check-dropin-fault`` passes release 1.2 against itself and fails on a copy
+       with ``res_tdata[100]`` moved by one M4 track, naming that pin.
+   * - X2
+     - medium
+     - Release 1.0's tile outline holds 2,161.7 um2 at 60%, and the floorplan
+       derives the outline from the synthesized area to within about 0.2%, while
+       the floorplan check allows 0.8%. A tile synthesized at 833 ps and 1%
+       larger (2,183 um2) gets 315 rows and a new height, or starts at 60.6% in
+       1.0's outline and fails the check. Above +1.6% the core gains a width
+       step, and the array grows 1.7 um where the top's width leaves about
+       0.8 um.
+     - The grade's tile starts from release 1.0's synthesized tile netlist
+       (release 1.2 left the tile's RTL as it was) at exactly 60% in 1.0's
+       outline, and 833 ps is closed by placement, sizing, SLVT and the clock
+       tree. A tile RTL change, if one is needed, is floorplanned again at 60%
+       and grows in height only, into the strip above the array.
+     - the grade's tile in grade-1, floorplanned at 60.0% in 43.848 x 85.320 um
+       and closed with no RTL change. The pin offset check on the grade's top
+       runs in ``make grade-checks`` within ``make signoff`` and has not yet run.
+   * - X3
+     - medium
+     - Patches are applied to a copy in the build folder and the bench runs from
+       that copy, while the lock compares committed files only. A further RTL
+       patch (for example a registered ``res_tready`` with a skid buffer) can
+       carry a bench hunk that quiets the backpressure or protocol run, and the
+       lock still passes.
+     - The grade's bench is the locked bench with release 1.2's locked patch and
+       exactly one changed line, the expected REVISION value. make stops when the
+       copy's bench, model or cases differ from that in any other line, or when a
+       further RTL patch names a file outside ``rtl/``. No further RTL patch was
+       needed.
+     - ``make grade-source-fault``, in which the bench guard stopped make on a
+       planted bench line (the backpressure run's slowest tile taking every
+       result beat at once) and the patch guard stopped it on the same hunk in a
+       further RTL patch before any patch was applied; the lock check in CI
+   * - X4
+     - medium
+     - The start check holds only release 1.1's two GDS files. The rebuilt 1.2 is
+       judged only against 1.1 and its own goals, and no hand-off view of either
+       release is compared with anything, while the abstract's band cutting, the
+       view scripts and the flat timing check (with the 889 ps constraints and
+       the 90, 595 and 25 ps limits written in) serve the grade as well. An
+       edit made for the grade can change what 1.1 or 1.2 ships and still pass.
+     - The grade's changes go into files of its own or into settings that the
+       released rules do not read: a copy of the flow in the grade's build
+       folder, its own constraints and configurations, and the flat check's
+       settings taken from the environment with the releases' values as
+       defaults. ``make signoff`` compares the rebuilt 1.2 GDS with a committed
+       fingerprint and every hand-off view of 1.1 and 1.2 with committed
+       date-free hashes.
+     - ``make release-guards`` in ``make signoff``: in the working build the 1.2
+       GDS matches its fingerprint and the 22 views of each release their
+       hashes, and ``make release-guards-fault`` sees each comparison fail on
+       its altered copy (run record "Guards of releases 1.1 and 1.2"). The flat
+       check with its defaults printed on release 1.2 what it printed before
+       (run record "Release 1.2 at 833 ps").
+   * - X5
+     - low
+     - A single cap of 193 mW on the engine's power lets the top's own logic grow
+       by about a third, since the memories scale with the clock to 107.2 mW and
+       no lever moves them, so their 5% of margin passes to the rest. At TT the
+       leakage of SLVT cells (about 5 nW for an SLVT inverter against 0.5 nW) is
+       too small for the figure to hold SLVT back at all.
+     - The limits stand on the parts that the levers change: at most 7.57 mW a
+       tile, 19.6 mW for the top's own logic and 187.4 mW for the engine. The cap
+       of 32% holds SLVT back, and each level's SLVT count and its leakage at SS
+       and 100 C are reported.
+     - sign-off's power figure at both levels and ``make check-power_share``
+       (the own logic's share of sign-off's power report), not yet run on the
+       grade. The share check fails on release 1.2's report with the own logic's
+       limit set to 17.0 mW (``make check-power_share-fault``). ``make
+       grade-slvt-report`` in grade-1: SLVT 5.5% of the tile's cells and 3.9% of
+       the top's, leakage at SS 165.35 uW in the tile and 478.55 uW in the top's
+       own cells (run record "Closing the 1.2 GHz grade").
