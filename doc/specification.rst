@@ -17,6 +17,8 @@ floorplan and clock tree only (sections Clock tree of the top and Floorplan), an
 version 1.2 adds the read-only REVISION register to the top's node as a
 metal-only change of version 1.1's layout (section Revision register). The
 function of the datapath, the ports and the tile are those of version 1.0.
+Release 1.3, the 1.2 GHz grade, is version 1.2's function laid out anew for a
+``clk`` period of 833 ps (section The 1.2 GHz grade).
 
 ``TILE_ROWS``, the MAC rows per tile, is a constant of the package ``gemm_pkg``
 and is 8. It may lie between 6 and 8 and is never overridden at an instance.
@@ -509,3 +511,106 @@ utilization at the floorplan, and the finished tile fills 72.3% of its core. The
 locked goals hold the die areas to 85,175 um2 and 3,742 um2; the outlines of
 version 1.1 meet them at 71,919.1 um2 and 3,741.1 um2, and the top meets the target
 of version 1.1, 76,650 um2.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.3 is a faster grade of the engine. It closes release 1.2's function at
+833 ps (1.2 GHz) at SS, 0.63 V, 100 C, with 5% OCV and release 1.2's uncertainties,
+and it takes release 1.2's place on the die without a change to the chip's routes.
+The top's outline, every pin with its direction, layer and track, the pin order,
+the M7 bands and the shapes of both supply nets are therefore those of release 1.2.
+The tile keeps release 1.0's outline (43.848 x 85.320 um), its pins and their
+pairing, so every seam stays straight. Inside these outlines the cells are placed,
+sized and routed anew, and the top's memories keep arrangement B.
+
+==============  ========================  ================================================
+level           build folder              starts from
+==============  ========================  ================================================
+gemm_tile_1200  ``build/gemm_tile_1200``  release 1.0's synthesized tile netlist, at 60%
+                                          in release 1.0's outline
+gemm_1200       ``build/gemm_1200``       the grade's RTL synthesized with release 1.2's
+                                          settings, with every pin placed from release
+                                          1.2's pin order
+==============  ========================  ================================================
+
+Each level has its own locked limits, constraints and sign-off configuration. The
+clocks, modes and port names are those of release 1.2. The grade's RTL is release
+1.2's with REVISION at 0x0103 (section Revision register), made by applying release
+1.2's patch and the grade's own patch to a copy of the sources in
+``build/gemm_1200/src``. The top is synthesized at 889 ps with the tile as a black
+box under release 1.2's tile timing, as for release 1.2, so that its size stays
+release 1.2's and 833 ps is closed in the layout. Both levels run the released
+stage scripts in a copy of the flow (``build/gemm_1200/flow``) that holds the
+grade's constraints under the released names and lists SLVT as a third flavour.
+The project's checks of the grade write to ``build/checks_1200`` and its hand-off
+views to ``build/handoff_1.3``. Releases 1.1 and 1.2 build as before.
+
+An RTL change is made in the grade only where a placed or routed report shows a
+path that placement, sizing, SLVT and the clock tree cannot close. It is a patch of
+its own, applied to the copy, and keeps every cycle count of this specification. A
+tile RTL change would be floorplanned again at 60% and grow in height only, into
+the strip above the array, because the top's width leaves about 0.8 um.
+
+Clocks and seams
+~~~~~~~~~~~~~~~~
+
+=====  ==================================  =========
+mode   clocks                              scan_en
+=====  ==================================  =========
+func   ``clk`` 833 ps, ``ring_clk`` 10 ns  0
+shift  both 10 ns                          1
+=====  ==================================  =========
+
+The crossings between the clocks and the wires of ``rst_n`` and ``ring_rst_n`` are
+bounded to one ``clk`` period, 833 ps.
+
+The tile's seam budget follows the rule of the section Tile port budgets. Of the
+833 ps, 27 ps of setup uncertainty and 30 ps of skew between adjacent tile clocks
+are set aside, and each tile keeps half of the remaining 776 ps, 388 ps, between a
+pin and its port register. Every ``clk`` input and output of the tile therefore
+has a delay of 833 - 388 = 445 ps. The longest seam paths, about 150 ps east to
+west and 270 ps north to south at SS, fit within 388 ps. The minimum delays of the
+drain and scan hops (-27 ps) and the budgets of ``shift`` are unchanged.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+The budgets of the streams and the ring stay in ns, since they stand for wire
+across the die and to the next unit, which does not shrink with the clock. The
+operand stream's 445 ps leave 833 - 445 - 27 = 361 ps inside the engine, and the
+result stream's 355 ps leave 451 ps. The ring ports keep 4 ns each way.
+
+In ``func`` the scan inputs and outputs take 355 ps, where release 1.2 gave them
+the operand stream's 445 ps. In that mode ``scan_en`` is low, so a scan input
+reaches only the unselected input of its chain's first scan multiplexer and a scan
+output carries no data. Their budget is therefore the engine's own and not the
+chip's. The scan inputs enter on the west edge and take that edge's budget, the
+result stream's 355 ps. The scan outputs take the same, because the top's own
+chains run from registers in the west leg to the east edge, across the die. On
+445 ps, release 1.2's layout timed at 833 ps missed by 49.8 ps at the scan inputs
+and by 22.2 ps at the scan outputs, and no cell lever was left on either path (run
+record "Release 1.2 at 833 ps"). In ``shift`` the scan ports keep 4 ns.
+
+SLVT and power
+~~~~~~~~~~~~~~
+
+SLVT is capped at 32% of the placed cells at each level. Release 1.2's layout reads
+SLVT at the top only and uses it for 3.0% of the top's cells and none of the
+tile's. The grade's copy of the flow reads it at both levels. SLVT is faster at FF
+as well, so the grade's hold at FF and its hold buffers are read on every layout.
+``make grade-slvt-report`` gives each level's SLVT cells by kind and the leakage at
+SS, 0.63 V, 100 C, summed from the kit's Liberty files, beside release 1.2's.
+
+Power is held, part by part, to release 1.2's energy per result with 5% of margin,
+on the bench's sustained workload at TT. A tile may draw 6.762 x 1200 / 1125 x
+1.05 = 7.57 mW and the top's own logic 17.5 x 1200 / 1125 x 1.05 = 19.6 mW. The
+memories' 100.5 mW (estimates) scale with the clock to 107.2 mW, which no lever of
+the layout changes, so the engine may draw 107.2 + 8 x 7.57 + 19.6 = 187.4 mW. The
+top's own share is taken from sign-off's power report by ``make
+check-power_share``.
+
+Every other target of release 1.2 stays: scan shift at 100 MHz, the skew across
+the hierarchy within 90 ps with the split of the section Clock tree of the top,
+at most 595 ps of insertion at the tile flops, the drop shares of 1.0% in the tile
+and 2.0% in the top, and a result tile interval of at most 2,450 cycles.
