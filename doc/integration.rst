@@ -18,6 +18,85 @@ build folder. Figures marked "views" were read from the hand-off views of those
 builds. The others were measured by the whole sign-off runs on the same layouts
 and by the project's own checks in the same runs.
 
+The 1.2 GHz grade (release 1.3) is a second layout of release 1.2 for the same
+slot, with ``clk`` at 833 ps. The section Changes from release 1.2 to the 1.2 GHz
+grade gives what differs for the chip. Its figures come from the grade's working
+build with the layout scripts of commit ``76238ad`` (run grade-1, run record
+"Closing the 1.2 GHz grade"), not from a release run.
+
+Changes from release 1.2 to the 1.2 GHz grade
+---------------------------------------------
+
+The grade carries release 1.2's function and registers and is laid out anew to run
+``clk`` at 833 ps (1.2 GHz). It is built for release 1.2's slot, so the chip's
+routes to every engine land on it unchanged. These are release 1.2's:
+
+- the outline, 348.192 x 206.550 um with its origin at the southwest corner,
+- every signal pin by name, direction, layer and track, and so the pin order
+  (``gemm_pin_order.csv``), since the layout places each pin of the grade from
+  release 1.2's pin order,
+- the eleven M7 bands,
+- the shapes of both supply nets, the 1.6 um M9 straps and the narrow shapes,
+- the tile's outline (43.848 x 85.320 um), its pins and their pairing,
+- the port budgets of both streams and the ring in ns, the minimum delays, the
+  drivers and loads at the ports, the resets, the modes and ``ring_clk``,
+- the supply plan and the shares of the drop limit.
+
+The project's drop-in check compares the grade's top abstract with release 1.2's
+in all of the above that the abstract holds: its size, every pin with its
+rectangles, the shapes of both supply nets, the pin order files row by row and the
+M7 bands. ``make signoff`` runs it, and it has not yet run on the grade. It was
+seen failing on release 1.2's abstract with ``res_tdata[100]`` moved by one M4
+track.
+
+These change:
+
+===========================================  ===============  =========================
+item                                         release 1.2      1.2 GHz grade (grade-1)
+===========================================  ===============  =========================
+``clk`` period in ``func``                   889 ps           833 ps
+REVISION, node 0, address 0x4                0x0102           0x0103
+``scan_in``, ``scan_out`` in ``func``, max   445 ps           355 ps
+operand stream, time left inside the macro   417 ps           361 ps
+result stream, time left inside the macro    507 ps           451 ps
+bound of the crossings and the reset wires   889 ps           833 ps
+SLVT share of placed cells, tile / top       0.0% / 3.0%      5.5% / 3.9%
+leakage at SS, tile / top (uW)               93.31 / 414.64   165.35 / 478.55
+skew of ``clk`` across the hierarchy         77.3 ps          83.0 ps
+latest ``clk`` arrival at a tile flop, SS    437.0 ps         413.2 ps
+memory clock leads before the flop mean, SS  56.0 to 63.3 ps  55.5 to 62.4 ps
+===========================================  ===============  =========================
+
+The leakage is summed at 0.63 V and 100 C from the kit's Liberty files over the
+placed cells, and the top's figure covers its own cells without the tiles and
+memories. The skew, the arrival and the leads are those of the project's flat
+timing check, against the same limits as for release 1.2 (90 ps, 595 ps, and 55 to
+65 ps).
+
+The scan inputs and outputs carry no data in ``func`` (section Port budgets), and
+in the grade they take 355 ps there, the budget of the west edge where the scan
+inputs enter. A chip that drives the scan inputs or reads the scan outputs in
+functional operation must meet 355 ps at them. In ``shift`` they keep 4 ns.
+
+The top's GDS, netlist, extraction, Liberty views and resolved constraints are
+built from the grade's layout, and the tile's views from the grade's tile, so
+their arcs, insertion and parasitics are the grade's own. A chip that times the
+grade must read its views, because release 1.2's views at a shorter period do not
+describe it. No release run has built the grade's views yet, so these notes give
+none of their values, and the grade's power has not been measured. The grade is
+held to 7.57 mW a tile, 19.6 mW for the top's own logic and 187.4 mW for the
+engine on the bench's sustained workload at TT (Boonville-GEMM specification,
+section The 1.2 GHz grade), against release 1.2's 172.1 mW at 889 ps (estimate).
+
+``make handoff`` also gathers the grade's views into ``build/handoff_1.3``
+(``make handoff-1.3``): the same 22 files, under the same names, as release 1.2's
+in ``build/handoff`` (section Hand-off views).
+
+The grade's GDS holds cells named ``gemm`` and ``gemm_tile``, as release 1.2's
+does, and its LEF, Liberty views and netlists name the macro and the tile the same
+way. One chip library therefore holds one of the two releases, and a chip that
+uses both must rename the cells of one of them in every view.
+
 Changes from release 1.1
 ------------------------
 
