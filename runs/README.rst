@@ -372,3 +372,14 @@ The record of each run that decided something is linked in the last column.
      -
      -
      - `release guards <release_guards.rst>`_
+   * - grade-1
+     - gemm_tile_1200, gemm_1200, and flat
+     - 1.2 GHz grade in the working build (layout scripts of ``76238ad``): GDS of both levels, sign-off's timing (``--only timing``) PASS at both, flat check PASS; SLVT 5.5% / 3.9%
+     - +23.3 / +11.5 (flow's report; flat +14.4)
+     - 0
+     - +10.3 / +12.9 (flow's report; flat +10.9)
+     -
+     -
+     - 16,989 / 64,536
+     -
+     - `closing the 1.2 GHz grade <grade_close.rst>`_

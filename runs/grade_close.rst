@@ -1,0 +1,209 @@
+Closing the 1.2 GHz grade
+=========================
+
+The 1.2 GHz grade closes release 1.2's function (REVISION 0x0103) at 833 ps in
+release 1.2's slot. Its tile starts from release 1.0's synthesized tile netlist at
+60% in release 1.0's outline (43.848 x 85.320 um). Its top is the grade's RTL
+synthesized with release 1.2's settings (45,332 cells) and laid out in arrangement
+B, with every pin placed from release 1.2's pin order
+(``grade/gemm_1.2_pin_order.csv``). Both levels run the released stage scripts,
+unchanged, in a copy of the flow (``build/gemm_1200/flow``) that takes the grade's
+constraints under the released names and reads SLVT as a third flavour.
+
+This record is of run grade-1, the working build with the layout scripts of commit
+``76238ad``. The figures before any change are those of release 1.2's layouts
+timed at 833 ps (run record "Release 1.2 at 833 ps"). The release run from a clean
+clone was still running, and none of its figures is given here.
+
+Levers
+------
+
+Two levers were used, and nothing else.
+
+SLVT is the first. The released flow's common settings list RVT and LVT, which is
+all that the tile's stages read, while the top's stages read SLVT as well. The
+copy's common settings add SLVT as a third flavour, so placement, repair and the
+clock tree of both levels may size a cell into SLVT. In the tile, 728 cells of the
+synthesized logic became SLVT, and the repair added 201 SLVT cells.
+
+The second is the scan ports' budget in ``func``. The scan inputs and the scan
+outputs take 355 ps, the result stream's budget on the west edge, in place of the
+operand stream's 445 ps. In ``func`` ``scan_en`` is low, so the scan ports carry
+no data and their budget is the engine's own. On a given layout this gains exactly
+90.0 ps on every scan port path (run record "Release 1.2 at 833 ps").
+
+No RTL patch was added, and no buffer tree or skid buffer was written for
+``res_tready``. Apart from the top's pin placement, which places each pin from
+release 1.2's pin order, no stage script or setting of the released flow changed.
+Placement, sizing, hold repair and the clock tree ran as in release 1.2, at
+833 ps.
+
+Tile
+----
+
+The tile was floorplanned at 60.0% in 43.848 x 85.320 um. On release 1.2's tile at
+833 ps the multiplier missed by 30.7 ps and the accumulate loop by 26.2 ps, both
+logic depth in LVT cells. With SLVT in the new layout, sign-off's timing of the
+grade's tile (``--only timing``) gives +23.3 ps of setup at SS, +10.3 ps of hold at FF and
++185.2 ps of setup at TT. The clock latency is 153.3 ps, the tile's clock skew
+18.7 ps and the port skew 14.3 ps.
+
+Top
+---
+
+The first placed top of the grade, with ideal clocks and the scan outputs still on
+445 ps in ``func``, missed setup by 13.3 ps at ``scan_out[11]``. Chain 11 is one of
+the top's own chains. Its last register stands in the west leg, and its output pin
+on the east edge, so the path crosses the die. On release 1.2's layout at 833 ps
+``scan_out[10]`` had missed in the same way by 22.2 ps with no cell lever left
+(run record "Release 1.2 at 833 ps"). The scan outputs carry no data in ``func``,
+so they were given the scan inputs' 355 ps (commit ``9b434f6``), and the placed
+top then met with +6.3 ps.
+
+The routed top, after its repair, meets +11.5 ps of setup and +12.9 ps of hold in
+the flow's report, and sign-off's timing (``--only timing``) passes in every mode
+and corner.
+
+In release 1.2's layout ``res_tready`` reaches 1,559 register inputs, and at 833 ps
+it missed by 37.4 ps at the top and by 42.8 ps flat. The plan held a buffer tree for
+its fan-out, or a registered ready with a two-entry skid buffer, in reserve, and
+neither was written. The layout tool's repair at the top, run by the released
+scripts at 833 ps, built a buffer tree of its own on the ready's fan-out, and the
+path closed. The worst functional path of the whole engine in flat timing is now an
+operand input at +14.4 ps, so every path from ``res_tready`` meets by at least that
+much.
+
+Flat timing
+-----------
+
+``make check-flat_timing-1200`` linked the grade's netlists and extraction with the
+grade's constraints, period and limits::
+
+  flat_timing: func  constraints constraints/gemm_1200_func.sdc, clk period 833 ps (expected 833)
+  flat_timing: func  seam tile (1,0) into the top        setup    105.1 ps (SS), hold    33.4 ps (FF), meets
+  flat_timing: func  whole design setup     14.4 ps (SS), op_tdata[10] to u_load.beat_data[10]$_DFF_P_/D
+  flat_timing: func  whole design hold      10.9 ps (FF), u_tile_1_1/a_data[2]$_DFF_P_/QN to u_tile_1_1/a_data[7]$_DFF_P_/SI
+  flat_timing: clk skew 83.0 ps over 36601 sinks (limit 90), latest flop 20.7 ps after the mean (at most 25), memory leads outside 55 to 65 ps: 0, insertion 413.2 ps at 22512 tile flops (limit 595)
+  flat_timing: PASS worst seam setup 105.1 ps at SS, hold 33.4 ps at FF, skew 83.0 ps, tile insertion 413.2 ps
+
+All 22 memory clock pins arrive 55.5 to 62.4 ps before the flop mean at SS. In
+``shift`` the worst setup is +406.5 ps and the worst hold +10.9 ps. The worst shift
+path is the same crossing into the parity test synchronizer as on release 1.2's
+layout, bounded to 833 ps, and has 219.8 ps less slack in the grade's layout.
+
+Before and after
+----------------
+
+The column before is release 1.2's layouts at 833 ps with the grade's constraints.
+There each level was timed alone in the layout tool, while the column after holds
+sign-off's timing of each level. On release 1.2 at 889 ps that timer read 6.5 ps
+less than sign-off on the tile and 2.0 ps more on the top (run record "Release 1.2
+at 833 ps"). The flat figures come from the same check in both columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 at 833 ps
+     - grade-1
+   * - tile setup at SS
+     - -30.7 (multiplier), -26.2 (accumulate loop)
+     - +23.3
+   * - tile hold at FF
+     - +11.7
+     - +10.3
+   * - top setup at SS, ``res_tready`` into the rounder
+     - -37.4
+     - met, with +11.5 for the whole top in the flow's report
+   * - top scan inputs in ``func``
+     - -49.8 on 445 ps
+     - met on 355 ps
+   * - top scan outputs in ``func``
+     - -22.2 on 445 ps
+     - met on 355 ps
+   * - top hold at FF
+     - +12.8
+     - +12.9 in the flow's report
+   * - flat setup in ``func``, whole engine
+     - -42.8 (``res_tready``)
+     - +14.4 (``op_tdata[10]``)
+   * - flat hold in ``func``
+     - +11.9
+     - +10.9
+   * - flat setup and hold in ``shift``
+     - +626.3 / +11.9
+     - +406.5 / +10.9
+   * - worst seam, setup / hold
+     - +110.3 / +39.6
+     - +105.1 / +33.4
+   * - skew across the hierarchy (limit 90)
+     - 77.3
+     - 83.0
+   * - insertion at the tile flops (limit 595)
+     - 437.0
+     - 413.2
+   * - SLVT share of placed cells, tile / top
+     - 0.0% / 3.0%
+     - 5.5% / 3.9%
+
+Slacks and times are in ps.
+
+SLVT and leakage
+----------------
+
+``make grade-slvt-report`` counts the placed cells of each flavour by kind and sums
+each level's leakage at SS, 0.63 V, 100 C from the kit's Liberty files, beside
+release 1.2's. Lines of its report::
+
+  SLVT share of placed cells (%)             0.0         5.5         3.0         3.9
+  leakage at SS, 0.63 V, 100 C (uW)
+    total                                  93.31      165.35      414.64      478.55
+
+The columns are release 1.2's tile, the grade's tile, release 1.2's top and the
+grade's top. The top's figures cover its own cells, without the tiles and
+memories.
+
+===========================================  ===============  ===============
+figure                                       tile             top
+===========================================  ===============  ===============
+SLVT cells, grade-1                          929 of 16,989    2,517 of 64,536
+SLVT share, grade-1 (release 1.2)            5.5% (0.0%)      3.9% (3.0%)
+leakage at SS in uW, grade-1 (release 1.2)   165.35 (93.31)   478.55 (414.64)
+===========================================  ===============  ===============
+
+Of the tile's 929 SLVT cells, 728 are synthesized logic sized into SLVT and 201 are
+repair cells. Release 1.2's top held 1,964 SLVT cells.
+
+Both levels stay far under the cap of 32%. The tile's leakage at SS rose by 77%
+and the top's own by 15%.
+
+Buffers
+-------
+
+=============================  ===============  ===============
+cells                          tile, grade-1    top, grade-1
+                               (release 1.2)    (release 1.2)
+=============================  ===============  ===============
+timing and slew repair         704 (588)        16,563 (17,088)
+hold buffers                   1,086 (1,189)    2,191 (2,945)
+placed cells                   16,989 (17,049)  64,536 (65,979)
+=============================  ===============  ===============
+
+The whole engine holds 200,448 placed cells, against 202,371 in release 1.2. The
+tile gained 116 repair cells and lost 103 hold buffers. The top lost 525 repair
+cells and 754 hold buffers, although SLVT is faster at FF as well.
+
+Not run, and still to come
+--------------------------
+
+Only sign-off's timing (``--only timing``) was read at both levels, and the top's
+is recorded here by its verdict. The tile's whole sign-off run was in progress, and
+the top's whole run, with its power, drop, DRC, LVS, equivalence and bench on the
+netlists, is still to come. The grade's power has not been measured, so the limits
+of 7.57 mW a tile, 19.6 mW for the top's own logic and 187.4 mW for the engine are
+not yet judged, nor is the top's own share (``make check-power_share``). The
+drop-in check has not yet run on the grade's abstract, and the pin offset, scan
+shift and four-state checks have not yet run on its layouts. All of these run in
+``make signoff`` with the release guards. The release run from a clean clone will
+give the figures of record for both levels and the hand-off views in
+``build/handoff_1.3``.
