@@ -1,6 +1,6 @@
 # continuous integration: every step runs, the summary line counts them
 CI_DIR := build/ci
-CI_STEPS := model tile-function top-function eco-function tile-flow tile-early floorplan-checks top-early
+CI_STEPS := model tile-function top-function eco-function grade-function tile-flow tile-early floorplan-checks top-early
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -32,6 +32,10 @@ ci-step-top-function:
 ci-step-eco-function:
 	$(MAKE) eco-source
 	signoff run signoff/gemm_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco_function
+
+ci-step-grade-function:
+	$(MAKE) grade-source
+	signoff run signoff/gemm_1200.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_grade_function
 
 ci-step-tile-flow:
 	$(MAKE) ci-flow
