@@ -114,5 +114,5 @@ grade-synth: $(GRADE_SYNTH_DIR)/gemm.v
 
 # the released bench's build and runs, on the grade's copy
 grade-bench: $(GRADE_SOURCE)/patched
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(GRADE_BENCH_DIR) \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(GRADE_BENCH_DIR) BENCH_PERIOD_NS=0.833 \
 	  BENCH_SOURCES='$(GRADE_RTL) $(addprefix $(GRADE_SOURCE)/,$(BENCH_MODELS)) $(GRADE_SOURCE)/tb/gemm_tb.sv'

@@ -1,5 +1,6 @@
 BENCH_DIR := build/bench
 BENCH_JOBS := 2
+BENCH_PERIOD_NS := 0.889
 BENCH_RUNS := workload exponents special rounding backpressure protocol parity enables ring reset_core reset_ring reset_min
 RTL ?= rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(sort $(wildcard tb/cells/*.v tb/macros/*.v))
@@ -20,7 +21,7 @@ bench: $(BENCH_DIR)/obj/gemm_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
-	  $(BENCH_DIR)/obj/gemm_tb +verilator+rand+reset+2 +test=$$run +period_ns=0.889 > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/gemm_tb +verilator+rand+reset+2 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "bench: $$run pass"; \
 	  else \
