@@ -135,8 +135,9 @@ signoff-released:
 	  && cat $(CHECKS_DIR)/cells.txt || echo cell-count >> $(SIGNOFF_FAILED)
 
 # the grade's tile and its sign-off, then its top, which the tile's whole run must precede
+# Both levels' design files name the grade's copy of the sources, so the copy comes first.
 signoff-grade:
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-tile-final
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-source grade-tile-final
 	signoff run signoff/gemm_tile_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_1200 >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-top-final
 	signoff run signoff/gemm_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_1200 >> $(SIGNOFF_FAILED)
