@@ -250,7 +250,7 @@ grade-final: grade-tile-final grade-top-final
 # the checks of releases 1.1 and 1.2 with the grade's views, then flat timing at the grade's period, the
 # drop-in comparison with release 1.2's top and the top's own share of the power
 
-GRADE_CHECK_LAYOUT := TILE_LAYOUT=$(GRADE_TILE)/6_final.def TOP_LAYOUT=$(GRADE_TOP)/6_final.def \
+GRADE_CHECK_LAYOUT = TILE_LAYOUT=$(GRADE_TILE)/6_final.def TOP_LAYOUT=$(GRADE_TOP)/6_final.def \
   TILE_GATES=$(GRADE_TILE)/6_final.v TOP_GATES=$(GRADE_TOP)/6_final.v CHECK_TILE_LEF=$(GRADE_TILE)/gemm_tile.lef \
   TILE_CHAINS=$(GRADE_TILE)/scan_chains.txt TOP_CHAINS=$(GRADE_TOP)/scan_chains.txt \
   FOUR_STATE_RTL='$(addprefix $(GRADE_TOP)/src/,$(RTL))' CHECKS_DIR=$(GRADE_CHECKS_DIR) \
