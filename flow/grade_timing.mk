@@ -28,6 +28,38 @@ grade-start-timing:
 	$(foreach run,$(GRADE_START_RUNS),$(foreach corner,slow fast,$(call grade_start_run,$(run),$(corner)) && )) true
 	@for report in $(GRADE_START_DIR)/*.rpt; do sed -n '1,3p' $$report; done
 
+# the grade after closing
+# The same timing as grade-start-timing, on the grade's own finished tile and top. Both levels are read
+# where they stand, so that another build's layouts can be named, and none is built here.
+GRADE_END_DIR ?= build/grade_end
+GRADE_END_TILE ?= build/gemm_tile_1200
+GRADE_END_TOP ?= build/gemm_1200
+CLEAN_DIRS += $(GRADE_END_DIR)
+grade_end_tile := LEVEL=gemm_tile DEF=$(GRADE_END_TILE)/6_final.def SPEF=$(GRADE_END_TILE)/6_final.spef
+grade_end_top := LEVEL=gemm DEF=$(GRADE_END_TOP)/6_final.def SPEF=$(GRADE_END_TOP)/6_final.spef \
+  TILE_LEF=$(GRADE_END_TILE)/gemm_tile.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+GRADE_END_RUNS := tile_func:tile:constraints/gemm_tile_1200_func.sdc tile_shift:tile:constraints/gemm_tile_shift.sdc \
+  top_func_445:top:$(GRADE_END_DIR)/gemm_func_833.sdc top_func:top:constraints/gemm_1200_func.sdc \
+  top_shift:top:constraints/gemm_1200_shift.sdc
+
+# $(call grade_end_run,NAME:LEVEL:CONSTRAINTS,CORNER)
+grade_end_run = $(grade_end_$(word 2,$(subst :, ,$(1)))) CONSTRAINTS=$(word 3,$(subst :, ,$(1))) CORNER=$(2) \
+  TILE_LIB=$(GRADE_END_TILE)/gemm_tile_$(2).lib PATH_COUNT=$(GRADE_START_PATHS) \
+  REPORT=$(GRADE_END_DIR)/$(word 1,$(subst :, ,$(1)))_$(2).rpt $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) \
+  -exit flow/grade_start_timing.tcl > $(GRADE_END_DIR)/$(word 1,$(subst :, ,$(1)))_$(2).log 2>&1 \
+  || { tail -n 5 $(GRADE_END_DIR)/$(word 1,$(subst :, ,$(1)))_$(2).log; exit 1; }
+
+.PHONY: grade-end-timing
+grade-end-timing:
+	@for file in $(GRADE_END_TILE)/6_final.def $(GRADE_END_TILE)/6_final.spef $(GRADE_END_TILE)/gemm_tile.lef \
+	  $(GRADE_END_TILE)/gemm_tile_slow.lib $(GRADE_END_TILE)/gemm_tile_fast.lib $(GRADE_END_TOP)/6_final.def \
+	  $(GRADE_END_TOP)/6_final.spef; do \
+	  test -s $$file || { echo "grade-end-timing: FAIL, $$file cannot be read"; exit 1; }; done
+	mkdir -p $(GRADE_END_DIR)
+	sed 's/\<889\>/833/g' constraints/gemm_func.sdc > $(GRADE_END_DIR)/gemm_func_833.sdc
+	$(foreach run,$(GRADE_END_RUNS),$(foreach corner,slow fast,$(call grade_end_run,$(run),$(corner)) && )) true
+	@for report in $(GRADE_END_DIR)/*.rpt; do sed -n '1,3p' $$report; done
+
 # flat timing of the grade
 # the same check as for releases 1.1 and 1.2, on the grade's views, constraints and period
 FLAT_1200_DIR ?= build/checks_1200
