@@ -263,6 +263,7 @@ grade-checks:
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing-1200 || echo flat_timing >> $(GRADE_CHECKS_DIR)/failed
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-dropin || echo dropin >> $(GRADE_CHECKS_DIR)/failed
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-power_share || echo power_share >> $(GRADE_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory grade-floorplan-checks || echo floorplan >> $(GRADE_CHECKS_DIR)/failed
 	@if [ -s $(GRADE_CHECKS_DIR)/failed ]; then echo "grade-checks: failed in $$(cat $(GRADE_CHECKS_DIR)/failed | xargs)"; exit 1; fi
 	@echo "grade-checks: PASS"
 
@@ -289,3 +290,9 @@ handoff-1.3: grade-final
 	for corner in slow typical fast; do cp $(GRADE_TILE)/6_final.spef $(GRADE_HANDOFF)/gemm_tile_$$corner.spef; done
 	python3 flow/pin_order.py $(GRADE_TILE)/gemm_tile.lef $(GRADE_TILE)/6_final.def $(GRADE_HANDOFF)/gemm_tile_pin_order.csv
 	python3 flow/pin_order.py $(GRADE_TOP)/gemm.lef $(GRADE_TOP)/6_final.def $(GRADE_HANDOFF)/gemm_pin_order.csv
+
+# floorplan and scan checks of the grade's placed and finished levels
+.PHONY: grade-floorplan-checks
+grade-floorplan-checks: $(GRADE_TILE)/checks.passed $(GRADE_TILE)/final_checks.passed $(GRADE_TOP)/3_place.def
+	cd $(GRADE_FLOW) && $(grade_top_settings) TOP_DEF=$(abspath $(GRADE_TOP))/3_place.def $(PNR) -no_splash \
+	  -threads $(TOP_THREADS) -exit flow/top_checks.tcl
