@@ -13,7 +13,8 @@ constraints under the released names and reads SLVT as a third flavour.
 This record is of run grade-1, the working build with the layout scripts of commit
 ``76238ad``. The figures before any change are those of release 1.2's layouts
 timed at 833 ps (run record "Release 1.2 at 833 ps"). The release run from a clean
-clone was still running, and none of its figures is given here.
+clone (release-1.3) gave the same layouts, and its paths by class are given in a
+section of their own below.
 
 Levers
 ------
@@ -147,6 +148,102 @@ at 833 ps"). The flat figures come from the same check in both columns.
      - 5.5% / 3.9%
 
 Slacks and times are in ps.
+
+Classes in the release run
+--------------------------
+
+The release run (release-1.3) built every level from a clean clone of commit
+``c73188f`` with ``make signoff``. Its grade layouts are the same files, byte for
+byte, as those of grade-1: the top's DEF, netlist, extraction and GDS, and the
+tile's DEF, netlist, extraction, abstract and slow and fast Liberty views. ``make
+grade-end-timing`` (commit ``717d3ef``) timed them with the script, constraints
+and corners that timed release 1.2's layouts at 833 ps for the column before (run
+record "Release 1.2 at 833 ps"). Each level was timed alone in the layout tool,
+and ``GRADE_END_TILE`` and ``GRADE_END_TOP`` named the release run's folders, so
+nothing was built. The count of endpoints below 0 follows each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 at 833 ps
+     - release-1.3
+   * - tile multiplier, ``b_data`` and ``a_data`` into ``product``
+     - -30.7 (76)
+     - +19.6 (0)
+   * - tile accumulate loop, ``product_first`` and ``product`` into ``sum``
+     - -26.2 (110)
+     - +30.3 (0)
+   * - top, ``res_tready`` into the rounder
+     - -37.4 (225)
+     - +15.1 (0)
+   * - top, ``op_tdata`` into ``u_load.beat_data``
+     - +41.6 (0)
+     - +12.2 (0)
+   * - top scan inputs in ``func`` at 355 ps
+     - +40.2 (0)
+     - +13.9 (0)
+   * - top scan outputs in ``func`` at 355 ps
+     - +67.8 (0)
+     - +38.5 (0)
+   * - top scan inputs in ``func`` at 445 ps
+     - -49.8 (7)
+     - -76.1 (8)
+   * - top scan outputs in ``func`` at 445 ps
+     - -22.2 (1)
+     - -51.5 (2)
+   * - tile / top hold at FF, ``func`` and ``shift``
+     - +11.7 / +12.8
+     - +10.7 / +12.9
+   * - tile / top setup in ``shift``
+     - +1,550.8 / +626.3
+     - +1,542.7 / +406.5
+
+Setup is at SS and slacks are in ps. The rows at 445 ps use release 1.2's
+constraints with every 889 read as 833, as in the column before, and the grade is
+not judged on them.
+
+The 20 worst setup endpoints of each level fall into these classes:
+
+=====  ====================================  ======  ================
+level  class                                 paths   slack (ps)
+=====  ====================================  ======  ================
+tile   multiplier                            19      +19.6 to +31.4
+tile   accumulate loop                       1       +30.3
+top    ``res_tready`` into the rounder       17      +15.1 to +24.1
+top    ``op_tdata`` into ``u_load``          2       +12.2 and +24.0
+top    scan inputs at 355 ps                 1       +13.9
+=====  ====================================  ======  ================
+
+The multiplier is still the tile's worst class. Its worst path now has 20 cells,
+8 of them SLVT, and ``b_data[9]`` drives 46 loads through an SLVT OR2x4. The loop
+from ``product_first`` into ``sum`` meets by 30.3 ps. This timer reads 3.7 ps less
+than sign-off, whose timing in the release run gave the tile +23.3 ps of setup
+and +10.3 ps of hold (SIGNOFF PASS for ``gemm_tile_1200``)::
+
+  19.6  20  682.6  5.8  launch 167.6  capture 138.4  0/12/8  b_data[9] -> g_row[2].g_col[1].u_cell.product[15]
+  30.3  18  674.1  6.4  launch 171.0  capture 141.6  2/13/3  product_first -> g_row[1].g_col[2].u_cell.sum[30]
+
+At the top, ``res_tready`` now meets by 15.1 ps. Its path takes the input buffer,
+an OR2, an AND2 and an inverter in SLVT, one hold buffer and three SLVT repair
+buffers, whose largest fanout is 19, into an OA332 and AO332 select, now LVT where
+release 1.2 had RVT. The worst path of the top is an operand input,
+``op_tdata[10]`` at +12.2 ps. It keeps the operand stream's 445 ps budget, and its path holds six hold
+buffers in a row (five BUFx4 and one BUFx2, 236.4 ps of the path's 277.0 ps in
+cells)::
+
+  12.2   7  277.0  0.8  start 850.5  capture 351.1  7/0/0  op_tdata[10] -> u_load.beat_data[10]
+  15.1  11  331.3 10.5  start 761.0  capture 342.4  1/2/8  res_tready -> u_rounder.res_tdata[149]
+  13.9   9  157.4 15.1  start 760.6                 0/0/9  scan_in[2] -> u_tile_0_0/scan_in[2]
+
+The scan inputs keep 13.9 ps, 26.3 ps less than on release 1.2's layout, and on
+445 ps they would miss by 76.1 ps. The scan outputs would miss by 51.5 ps at
+``scan_out[10]``. The grade therefore rests on the scan ports' 355 ps in ``func``
+at both the inputs and the outputs.
+
+Hold at FF stays above 10 ps. The worst at the tile is ``b_in_parity[2]`` into
+``b_parity[2]`` (+10.7 ps) and at the top a scan hop in splitter lane A (+12.9 ps),
+alike in ``func`` and ``shift``.
 
 SLVT and leakage
 ----------------
