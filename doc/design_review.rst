@@ -240,9 +240,10 @@ Release 1.3, the 1.2 GHz grade
 ------------------------------
 
 The plan's section on the 1.2 GHz grade was read in the same way before its layout
-work started, and gave the cases X1 to X5. Run grade-1 is the working build of the
-grade with the layout scripts of commit ``76238ad`` (run record "Closing the 1.2 GHz
-grade"). A case whose cover has not yet run on the grade says so.
+work started, and gave the cases X1 to X5. Release-1.3 is the release build of the
+grade from a fresh clone of commit ``c73188f``, whose layouts equal those of the
+working build grade-1 (run records "Release run" and "Closing the 1.2 GHz
+grade").
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +270,8 @@ grade"). A case whose cover has not yet run on the grade says so.
        pin with its rectangles, the shapes of both supply nets and the pin order
        files, besides the M7 bands.
      - ``make check-dropin`` on the abstracts of release 1.2 and the grade, which
-       ``make signoff`` runs. Not yet run on the grade. ``make
+       ``make signoff`` runs: PASS in release-1.3 (the same size, 587 signal pins,
+       46 VDD and 43 VSS shapes, 587 pin order rows, 11 free M7 bands). ``make
        check-dropin-fault`` passes release 1.2 against itself and fails on a copy
        with ``res_tdata[100]`` moved by one M4 track, naming that pin.
    * - X2
@@ -286,9 +288,10 @@ grade"). A case whose cover has not yet run on the grade says so.
        outline, and 833 ps is closed by placement, sizing, SLVT and the clock
        tree. A tile RTL change, if one is needed, is floorplanned again at 60%
        and grows in height only, into the strip above the array.
-     - the grade's tile in grade-1, floorplanned at 60.0% in 43.848 x 85.320 um
-       and closed with no RTL change. The pin offset check on the grade's top
-       runs in ``make grade-checks`` within ``make signoff`` and has not yet run.
+     - the grade's tile in release-1.3, floorplanned at 60.0% in 43.848 x
+       85.320 um and closed with no RTL change (``make grade-floorplan-checks``);
+       the pin offset check on the grade's top in ``make grade-checks``: 0 over
+       1,242 nets.
    * - X3
      - medium
      - Patches are applied to a copy in the build folder and the bench runs from
@@ -320,7 +323,7 @@ grade"). A case whose cover has not yet run on the grade says so.
        defaults. ``make signoff`` compares the rebuilt 1.2 GDS with a committed
        fingerprint and every hand-off view of 1.1 and 1.2 with committed
        date-free hashes.
-     - ``make release-guards`` in ``make signoff``: in the working build the 1.2
+     - ``make release-guards`` in ``make signoff``: in release-1.3 the 1.2
        GDS matches its fingerprint and the 22 views of each release their
        hashes, and ``make release-guards-fault`` sees each comparison fail on
        its altered copy (run record "Guards of releases 1.1 and 1.2"). The flat
@@ -338,9 +341,10 @@ grade"). A case whose cover has not yet run on the grade says so.
        of 32% holds SLVT back, and each level's SLVT count and its leakage at SS
        and 100 C are reported.
      - sign-off's power figure at both levels and ``make check-power_share``
-       (the own logic's share of sign-off's power report), not yet run on the
-       grade. The share check fails on release 1.2's report with the own logic's
+       (the own logic's share of sign-off's power report), in release-1.3: a
+       tile 7.252 mW, the top's own logic 18.8 mW, the engine 181.8 mW
+       (estimates). The share check fails on release 1.2's report with the own logic's
        limit set to 17.0 mW (``make check-power_share-fault``). ``make
-       grade-slvt-report`` in grade-1: SLVT 5.5% of the tile's cells and 3.9% of
+       grade-slvt-report`` in release-1.3: SLVT 5.5% of the tile's cells and 3.9% of
        the top's, leakage at SS 165.35 uW in the tile and 478.55 uW in the top's
        own cells (run record "Closing the 1.2 GHz grade").

@@ -20,9 +20,9 @@ and by the project's own checks in the same runs.
 
 The 1.2 GHz grade (release 1.3) is a second layout of release 1.2 for the same
 slot, with ``clk`` at 833 ps. The section Changes from release 1.2 to the 1.2 GHz
-grade gives what differs for the chip. Its figures come from the grade's working
-build with the layout scripts of commit ``76238ad`` (run grade-1, run record
-"Closing the 1.2 GHz grade"), not from a release run.
+grade gives what differs for the chip. Its figures come from the grade's release
+build, a fresh clone of commit ``c73188f`` (run record "Release run", section
+Release 1.3).
 
 Changes from release 1.2 to the 1.2 GHz grade
 ---------------------------------------------
@@ -45,14 +45,14 @@ routes to every engine land on it unchanged. These are release 1.2's:
 The project's drop-in check compares the grade's top abstract with release 1.2's
 in all of the above that the abstract holds: its size, every pin with its
 rectangles, the shapes of both supply nets, the pin order files row by row and the
-M7 bands. ``make signoff`` runs it, and it has not yet run on the grade. It was
-seen failing on release 1.2's abstract with ``res_tdata[100]`` moved by one M4
+M7 bands. ``make signoff`` ran it in the grade's release build, and it passed. It
+was seen failing on release 1.2's abstract with ``res_tdata[100]`` moved by one M4
 track.
 
 These change:
 
 ===========================================  ===============  =========================
-item                                         release 1.2      1.2 GHz grade (grade-1)
+item                                         release 1.2      1.2 GHz grade
 ===========================================  ===============  =========================
 ``clk`` period in ``func``                   889 ps           833 ps
 REVISION, node 0, address 0x4                0x0102           0x0103
@@ -82,11 +82,12 @@ The top's GDS, netlist, extraction, Liberty views and resolved constraints are
 built from the grade's layout, and the tile's views from the grade's tile, so
 their arcs, insertion and parasitics are the grade's own. A chip that times the
 grade must read its views, because release 1.2's views at a shorter period do not
-describe it. No release run has built the grade's views yet, so these notes give
-none of their values, and the grade's power has not been measured. The grade is
-held to 7.57 mW a tile, 19.6 mW for the top's own logic and 187.4 mW for the
-engine on the bench's sustained workload at TT (Boonville-GEMM specification,
-section The 1.2 GHz grade), against release 1.2's 172.1 mW at 889 ps (estimate).
+describe it. On the bench's sustained workload at TT the grade draws 181.8 mW:
+7.252 mW a tile, 18.8 mW in the top's own logic and 105.0 mW in the memories, whose
+figures rest on their typical views, so all are estimates. The grade is held to
+7.57 mW a tile, 19.6 mW for the top's own logic and 187.4 mW for the engine
+(Boonville-GEMM specification, section The 1.2 GHz grade), against release 1.2's
+172.1 mW at 889 ps.
 
 ``make handoff`` also gathers the grade's views into ``build/handoff_1.3``
 (``make handoff-1.3``): the same 22 files, under the same names, as release 1.2's
