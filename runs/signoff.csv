@@ -13,6 +13,20 @@ gemm,setup_slack_ns,0.004244
 gemm,synth_cells,45303
 gemm,timed_endpoints,63790
 gemm,wire_length_um,476090
+gemm_1200,bench_tile_cycles,2066
+gemm_1200,cell_area_um2,9912.52
+gemm_1200,core_area_um2,71188
+gemm_1200,die_area_um2,71919.1
+gemm_1200,excepted_endpoints,32
+gemm_1200,exceptions,14
+gemm_1200,hold_slack_ns,0.012775
+gemm_1200,max_delays_ns,0.833
+gemm_1200,period_ns,0.833
+gemm_1200,power_mw,181.818
+gemm_1200,setup_slack_ns,0.013038
+gemm_1200,synth_cells,45310
+gemm_1200,timed_endpoints,63790
+gemm_1200,wire_length_um,479565
 gemm_eco,bench_tile_cycles,2066
 gemm_eco,cell_area_um2,9979.65
 gemm_eco,core_area_um2,71188
@@ -41,3 +55,17 @@ gemm_tile,setup_slack_ns,0.031752
 gemm_tile,synth_cells,14880
 gemm_tile,timed_endpoints,11914
 gemm_tile,wire_length_um,69915.7
+gemm_tile_1200,bench_tile_cycles,2066
+gemm_tile_1200,cell_area_um2,2570.88
+gemm_tile_1200,core_area_um2,3602.78
+gemm_tile_1200,die_area_um2,3741.11
+gemm_tile_1200,excepted_endpoints,20
+gemm_tile_1200,exceptions,10
+gemm_tile_1200,hold_slack_ns,0.010271
+gemm_tile_1200,max_delays_ns,10.833
+gemm_tile_1200,period_ns,0.833
+gemm_tile_1200,power_mw,7.25198
+gemm_tile_1200,setup_slack_ns,0.023326
+gemm_tile_1200,synth_cells,14880
+gemm_tile_1200,timed_endpoints,11914
+gemm_tile_1200,wire_length_um,70011.7
