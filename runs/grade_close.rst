@@ -290,17 +290,38 @@ The whole engine holds 200,448 placed cells, against 202,371 in release 1.2. The
 tile gained 116 repair cells and lost 103 hold buffers. The top lost 525 repair
 cells and 754 hold buffers, although SLVT is faster at FF as well.
 
-Not run, and still to come
---------------------------
+Power by part
+-------------
 
-Only sign-off's timing (``--only timing``) was read at both levels, and the top's
-is recorded here by its verdict. The tile's whole sign-off run was in progress, and
-the top's whole run, with its power, drop, DRC, LVS, equivalence and bench on the
-netlists, is still to come. The grade's power has not been measured, so the limits
-of 7.57 mW a tile, 19.6 mW for the top's own logic and 187.4 mW for the engine are
-not yet judged, nor is the top's own share (``make check-power_share``). The
-drop-in check has not yet run on the grade's abstract, and the pin offset, scan
-shift and four-state checks have not yet run on its layouts. All of these run in
-``make signoff`` with the release guards. The release run from a clean clone will
-give the figures of record for both levels and the hand-off views in
-``build/handoff_1.3``.
+Sign-off's power check on the bench's sustained workload at TT, in the release
+build (release-1.3), split by ``make check-power_share``::
+
+  power_share: PASS, own logic 18.814 mW (limit 19.6 mW), tiles 58.016 mW (largest 7.252, limit 7.57 mW each), memories 104.988 mW, sum 181.818 of 181.818 mW
+
+====================  ===============  ===============  ==========
+part                  release 1.2      grade            limit
+====================  ===============  ===============  ==========
+a tile                6.762 mW         7.252 mW         7.57 mW
+the top's own logic   17.465 mW        18.814 mW        19.6 mW
+the 14 memories       100.515 mW       104.988 mW       none
+the engine            172.075 mW       181.818 mW       187.4 mW
+====================  ===============  ===============  ==========
+
+Every figure rests on the memories' typical views and is an estimate. The tile
+drew 7.3% more than release 1.2's, close to the clock ratio of 6.7%, and the own
+logic 7.7% more. The static drop was 0.32% in the tile and 1.49% in the top,
+against 1.0% and 2.0%.
+
+Results of the release build
+----------------------------
+
+The release build (run record "Release run", section Release 1.3) signed off both
+levels whole: SIGNOFF PASS on ``gemm_tile_1200`` (28 checks passed) and
+``gemm_1200`` (30), with setup at SS of +23.3 and +13.0 ps and hold at FF of +10.3
+and +12.8 ps. Its layouts equal grade-1's byte for byte, so every figure of grade-1
+in this record is also the release build's. ``make grade-checks`` passed there:
+four-state simulation, SLVT share, pin offset (0 over 1,242 nets), scan shift
+through all 5 chains of the tile and 15 of the top, flat timing, the drop-in
+comparison with release 1.2 and the power share. ``make grade-floorplan-checks``
+passed on grade-1 (the tile at 60.0% in release 1.0's outline, 17 of 17 rules at
+the top).
