@@ -192,6 +192,9 @@ nothing was built. The count of endpoints below 0 follows each figure.
    * - top scan outputs in ``func`` at 445 ps
      - -22.2 (1)
      - -51.5 (2)
+   * - seams, flat, worst setup / hold
+     - +110.3 / +39.6
+     - +105.1 / +33.4
    * - tile / top hold at FF, ``func`` and ``shift``
      - +11.7 / +12.8
      - +10.7 / +12.9
@@ -201,7 +204,11 @@ nothing was built. The count of endpoints below 0 follows each figure.
 
 Setup is at SS and slacks are in ps. The rows at 445 ps use release 1.2's
 constraints with every 889 read as 833, as in the column before, and the grade is
-not judged on them.
+not judged on them. The seams come from the flat timing check, which the release
+run ran on its own views (PASS, whole engine +14.4 ps at ``op_tdata[10]`` in
+``func``). Sign-off's timing in the release run gave the tile +23.3 ps of setup
+and +10.3 ps of hold, and the top +13.0 ps and +12.8 ps, with SIGNOFF PASS at both
+levels.
 
 The 20 worst setup endpoints of each level fall into these classes:
 
@@ -218,8 +225,7 @@ top    scan inputs at 355 ps                 1       +13.9
 The multiplier is still the tile's worst class. Its worst path now has 20 cells,
 8 of them SLVT, and ``b_data[9]`` drives 46 loads through an SLVT OR2x4. The loop
 from ``product_first`` into ``sum`` meets by 30.3 ps. This timer reads 3.7 ps less
-than sign-off, whose timing in the release run gave the tile +23.3 ps of setup
-and +10.3 ps of hold (SIGNOFF PASS for ``gemm_tile_1200``)::
+than sign-off on the tile and 0.8 ps less on the top::
 
   19.6  20  682.6  5.8  launch 167.6  capture 138.4  0/12/8  b_data[9] -> g_row[2].g_col[1].u_cell.product[15]
   30.3  18  674.1  6.4  launch 171.0  capture 141.6  2/13/3  product_first -> g_row[1].g_col[2].u_cell.sum[30]
