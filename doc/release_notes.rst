@@ -1,6 +1,122 @@
 Release notes
 =============
 
+Version 1.3, the 1.2 GHz grade
+------------------------------
+
+Release 1.3 of Boonville-GEMM is a faster grade of release 1.2: the same function
+closed at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C with 5% OCV and the same
+uncertainties, as a drop-in for release 1.2's slot. Its levels are
+``gemm_tile_1200`` and ``gemm_1200``. Its layout scripts are those of commit
+``c73188f``, from a fresh clone of which the release build was made with ``make
+signoff`` (with ``--record``), which also rebuilt releases 1.1 and 1.2 and held
+them to their fingerprints and view hashes (run record "Release run", section
+Release 1.3). ``signoff run --release`` then gave SIGNOFF PASS on
+``gemm_tile_1200`` (29 checks passed) and ``gemm_1200`` (31) with nothing open.
+Release 1.2 stays the product at 1.125 GHz.
+
+The register
+~~~~~~~~~~~~
+
+REVISION reads 0x0103 (major release 1, minor release 3), and a write to it is
+answered with 0x0103. Every other register, port and cycle count is release
+1.2's.
+
+What changed for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing of the slot: the top's outline (348.192 x 206.550 um), every pin by
+  name, direction, layer and track, the pin order, the eleven free M7 bands and
+  both supply nets' shapes are release 1.2's; the drop-in check compared the two
+  top abstracts in full and the pin order files line by line. The tile keeps
+  release 1.0's outline, pins and pairing.
+- Timing: ``clk`` runs at 833 ps. The port budgets stay in ns (445 ps on the
+  operand stream, 355 ps on the result stream, 4 ns on the ring), so 361 ps and
+  451 ps remain inside the engine. In ``func`` the scan ports take 355 ps, since
+  they carry no data there (specification, section The 1.2 GHz grade).
+- Views: every view is the grade's own, built by ``make handoff`` into
+  ``build/handoff_1.3``, the same 22 files as release 1.2's hand-off. The GDS
+  holds cells named ``gemm`` and ``gemm_tile`` like release 1.2's, so one chip
+  library holds one of the two grades.
+- Power: 181.8 mW on the bench's workload at TT against 172.1 mW for release 1.2
+  (estimates, since the memories have typical views only), within the grade's
+  187.4 mW; each tile draws 7.252 mW and the top's own logic 18.8 mW.
+- Inside the outlines both levels were placed, sized and routed anew. The tile
+  starts from release 1.0's synthesized netlist at 60%, and both levels may use
+  SLVT (5.5% of the tile's cells, 3.9% of the top's). No RTL change beyond
+  REVISION was needed.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure comes from the release build of release 1.3: the whole sign-off
+runs (sign-off), the project's checks (checks), the SLVT and leakage report
+(report) and the cell count (cells). Release 1.2's figures are in the section
+below.
+
+=======================================  ==================================  ========
+figure                                   value                               run
+=======================================  ==================================  ========
+clock                                    833 ps (1.2 GHz)                    sign-off
+result tile interval (at most 2,450)     2,066 cycles                        sign-off
+setup at SS in ``func``, tile / top      +23.3 ps / +13.0 ps                 sign-off
+hold at FF in ``func``, tile / top       +10.3 ps / +12.8 ps                 sign-off
+setup at SS in ``shift``, tile / top     +1,561.9 ps / +414.7 ps             sign-off
+whole flat design, setup / hold          +14.4 ps / +10.9 ps in ``func``,    checks
+                                         +406.5 ps / +10.9 ps in ``shift``
+worst seam, setup / hold                 +105.1 ps / +33.4 ps                checks
+clock skew across the hierarchy          83.0 ps (target 90 ps)              checks
+memory clock leads, latest flop          55.5 to 62.4 ps before the flop     checks
+                                         mean, latest flop 20.7 ps after it
+insertion at the tile flops              413.2 ps (limit 595 ps)             checks
+port registers from the mean arrival     12.3 ps (limit 30 ps)               sign-off
+static IR drop, tile / top               0.32% / 1.49% (estimate)            sign-off
+power on the workload at TT              181.8 mW (estimate; limit 187.4)    sign-off
+power of a tile / the top's own logic    7.252 mW / 18.8 mW (limits 7.57 /   sign-off,
+                                         19.6)                               checks
+SLVT share, tile / top                   5.5% / 3.9% (limit 32%)             checks
+leakage at SS and 100 C, tile / top's    165.4 uW / 478.6 uW (release 1.2:   report
+own cells                                93.3 / 414.6)
+placed cells of the whole engine         200,448, and 2,060 spare cells      cells
+die area, tile / top                     3,741.1 um2 / 71,919.1 um2          sign-off
+coverage, lines and branches             100% at both levels                 sign-off
+=======================================  ==================================  ========
+
+Open or not judged
+~~~~~~~~~~~~~~~~~~
+
+Nothing of the grade stands on the list of open items. These limits of what was
+judged remain, besides those of release 1.1 below that still hold:
+
+- The memories are black boxes with typical timing only, so their paths, the
+  power and the drop are estimates, and the grade's power limits are met on
+  estimates.
+- Sign-off's DRC judges a fifth of the top's windows in each draw. The default
+  draw and those of seeds 2 and 3 on the grade's GDS passed and together reached
+  237 of its 735 windows; 498 were judged by none (run record "Release run",
+  section Release 1.3). A draw of seed 4 was not finished when these notes were
+  written. Markers in the rules that stock blocks also break are not judged.
+- The tile's hold at FF is +10.3 ps and the whole flat design's +10.9 ps, where
+  the tile's constraints keep 10 ps of margin for flat timing.
+- The tile's leakage at SS and 100 C rose by 77% with SLVT (165.4 uW against
+  93.3 uW), and the top's own cells' by 15%; no limit bounds leakage, and the
+  32% cap holds SLVT back.
+- A chip that drives the scan inputs or reads the scan outputs in ``func`` must
+  meet 355 ps at them, where release 1.2 gave 445 ps.
+- The surviving mutants (two of 30 at the top, four of 30 and three of the 20
+  control mutants at the tile) are those of release 1.2 and are listed in
+  ``tb/README.rst``.
+- Release 1.2's open DRC window 15, 10 concerns release 1.2's layout only.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clone of the release commit, ``make signoff`` rebuilds releases 1.1, 1.2
+and 1.3 and signs off all five levels; ``make handoff`` writes the hand-off views
+of releases 1.2 and 1.3. ``make grade-final`` builds the grade alone, once release
+1.1's tile (``make tile-final``) exists.
+
+
 Version 1.2
 -----------
 

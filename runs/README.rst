@@ -383,3 +383,14 @@ The record of each run that decided something is linked in the last column.
      - 16,989 / 64,536
      -
      - `closing the 1.2 GHz grade <grade_close.rst>`_
+   * - release-1.3
+     - all five
+     - releases 1.1, 1.2 and the 1.2 GHz grade from an empty build (``make signoff`` at ``c73188f``, 3 h 54 min, then the release bars of both grade levels): SIGNOFF PASS on gemm_tile, gemm, gemm_eco, gemm_tile_1200 and gemm_1200, checks and release guards pass; release bars PASS on gemm_tile_1200 and gemm_1200
+     - +23.3 / +13.0 (grade)
+     - 0
+     - +10.3 / +12.8 (grade)
+     - none
+     - 0
+     - 16,989 / 64,536 (+ 180 / 620 spares)
+     - 2,571 / 9,913
+     - `release run <release_run.rst>`_

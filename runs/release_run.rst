@@ -1,7 +1,112 @@
 Release run
 ===========
 
-This record holds the release runs of versions 1.2, 1.1 and 1.0, newest first.
+This record holds the release runs of versions 1.3, 1.2, 1.1 and 1.0, newest first.
+
+Release 1.3
+-----------
+
+The release candidate of the 1.2 GHz grade, commit ``c73188f``, was cloned into a
+new folder whose build folder was new and empty. In it ran::
+
+  make signoff THREADS=4 TOP_THREADS=4 CHECK_THREADS=4 SIGNOFF_THREADS=6 SIGNOFF_OPTIONS=--record
+  signoff run signoff/gemm_tile_1200.toml -j 3 --release --out build/release/gemm_tile_1200
+  signoff run signoff/gemm_1200.toml -j 6 --release --out build/release/gemm_1200
+  make handoff THREADS=4 TOP_THREADS=4
+
+``make signoff`` built release 1.1's tile first and then ran two chains side by
+side: release 1.1's top, its sign-off and release 1.2's change with its sign-off
+and checks in one, and the grade's tile, its sign-off, the grade's top and its
+sign-off in the other. It then held releases 1.1 and 1.2 to their fingerprints and
+view hashes and ran the grade's checks. The release run of the tile started once
+its sign-off in ``make signoff`` had passed, and that of the top once the top's
+had; both ran beside the rest of ``make signoff``, with three DRC draws of other
+seeds on the grade's top. The grade's layouts of this build equal the working
+build's byte for byte (DEF and GDS of both levels compared by SHA-256).
+
+Two earlier starts of the same run were stopped. The first, at commit
+``f79a6c0``, signed off the grade's tile before the grade's copy of the sources
+existed, so its bench, design, power and coverage checks failed on missing files;
+``make signoff`` now makes the copy first (commit ``139c9a0``). The second, at
+``139c9a0``, was stopped after ten minutes, when a trial of the grade's checks in
+the working build found that they would run with an empty folder name (fixed in
+``c73188f``).
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ended with exit 0 after 3 hours 54 minutes of wall time (09:54 to
+13:48), with the release runs, three DRC draws and a run of the CI steps beside it
+for most of that time. The sign-off verdicts, as it printed them::
+
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+  SIGNOFF PASS gemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS gemm_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The grade's tile and top took 26 minutes and 1 hour 51 minutes of sign-off
+beside the other runs. Their main figures::
+
+  gemm_tile_1200: setup_slack_ns=0.023326 hold_slack_ns=0.010271 power_mw=7.252 die_area_um2=3741.1 cell_area_um2=2570.9 wire_length_um=70012
+  gemm_1200: setup_slack_ns=0.013038 hold_slack_ns=0.012775 power_mw=181.82 die_area_um2=71919 cell_area_um2=9912.5 wire_length_um=4.7956e+05
+
+The default DRC draw of the grade's top passed on 147 of its 735 windows, and so
+did the draws of seeds 2 and 3 (run record "Closing the 1.2 GHz grade", section
+DRC draws). The four faults of the REVISION value were caught at each grade level.
+
+The release guards and the grade's checks, run in the same build beside the end of
+``make signoff`` (``make release-guards``, ``make grade-checks``)::
+
+  gds_fingerprint: PASS, build/gemm_eco/6_final.gds matches eco/gemm_1.2.fingerprint: 280 cells, 3820 layers by cell (34.0 s)
+  view_hashes: PASS, build/handoff_1.1 matches eco/handoff_1.1.hashes: 22 views, 24 stamp lines removed (31.7 s)
+  view_hashes: PASS, build/handoff matches eco/handoff_1.2.hashes: 22 views, 24 stamp lines removed (33.2 s)
+  release-guards: PASS, release 1.2's GDS and the hand-off views of 1.1 and 1.2 as released (100 s)
+  four_state: PASS, 0 unknown control outputs in 3764 clk and 323 ring_clk cycles after reset
+  slvt_share: PASS gemm_tile 5.5% SLVT (929 of 16989 cells, LVT 3653, RVT 12407, limit 32%; 180 spare cells apart) in build/gemm_tile_1200/6_final.def
+  slvt_share: PASS gemm 3.9% SLVT (2517 of 64536 cells, LVT 4999, RVT 57020, limit 32%; 620 spare cells apart) in build/gemm_1200/6_final.def
+  pin_offset: PASS largest offset 0.000 um over 1242 nets between neighbouring tiles, 0 faults
+  scan_shift: PASS gemm_tile, 5 chains of 2864 flops shift through with their polarity
+  scan_shift: PASS gemm, 15 chains of 37051 flops shift through with their polarity
+  flat_timing: PASS worst seam setup 105.1 ps at SS, hold 33.4 ps at FF, skew 83.0 ps, tile insertion 413.2 ps
+  dropin: PASS, the same size (348.192 x 206.55 um), 587 signal pins, 46 VDD shapes and 43 VSS shapes, 587 pin order rows and 11 free M7 bands
+  power_share: PASS, own logic 18.814 mW (limit 19.6 mW), tiles 58.016 mW (largest 7.252, limit 7.57 mW each), memories 104.988 mW, sum 181.818 of 181.818 mW
+  grade-checks: PASS
+
+``make release-guards`` also ran ``make handoff``, which wrote the grade's 22
+hand-off views into ``build/handoff_1.3``.
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+::
+
+  SIGNOFF PASS gemm_tile_1200: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+  SIGNOFF PASS gemm_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The tile's release run took 74 minutes beside ``make signoff``. The top's started once its sign-off in ``make signoff``
+had passed and took 1 hour 22 minutes (12:23 to 13:45). Nothing was open at either
+level; the grade's own rows on ``signoff/pending`` are none, and the one row there
+is release 1.2's.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A fourth DRC draw of the grade's top (seed 4) was started after the draws of
+  seeds 2 and 3 and was still running when this record was written; the windows
+  that the three finished draws reached are counted in the run record "Closing the
+  1.2 GHz grade".
+  The default draw and seeds 2 and 3 together reached 237 of the 735 windows,
+  and 498 were reached by none (``flow/drc_draws.py count``).
+- ``make grade-floorplan-checks`` and ``make grade-slvt-report`` came after
+  ``c73188f`` and ran on the working build's layouts, which equal the release
+  build's byte for byte.
+- The grade's own hand-off views have no committed hashes yet, so nothing holds
+  them to this build; those of releases 1.1 and 1.2 are held.
+- The flat check reports, and does not judge, the worst path of the whole design
+  (+14.4 ps in ``func``); it judges the seams, the skew and its split and the
+  insertion.
+
 
 Release 1.2
 -----------
