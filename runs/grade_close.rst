@@ -13,8 +13,8 @@ constraints under the released names and reads SLVT as a third flavour.
 This record is of run grade-1, the working build with the layout scripts of commit
 ``76238ad``. The figures before any change are those of release 1.2's layouts
 timed at 833 ps (run record "Release 1.2 at 833 ps"). The release run from a clean
-clone (release-1.3) gave the same layouts, and its paths by class are given in a
-section of their own below.
+clone (release-1.3) gave the same layouts, and its paths by class and its DRC
+draws are given in sections of their own below.
 
 Levers
 ------
@@ -331,3 +331,77 @@ through all 5 chains of the tile and 15 of the top, flat timing, the drop-in
 comparison with release 1.2 and the power share. ``make grade-floorplan-checks``
 passed on grade-1 (the tile at 60.0% in release 1.0's outline, 17 of 17 rules at
 the top).
+
+DRC draws
+---------
+
+Sign-off's DRC of ASAP7 checks a die of more than 36 windows of 10 um on 36 of
+them or a fifth, whichever is more (sign-off manual, section "decks", ASAP7). The
+grade's top has the outline of release 1.2, which the run cuts into 735 windows
+(35 columns by 21 rows of 9.948 x 9.836 um), so each draw judges 147. The release
+run's whole sign-off of ``gemm_1200`` made the default draw. Three more draws ran
+on the same GDS in the release run's folder, two at a time with two cores each,
+once that run had finished the top's layout::
+
+  signoff run signoff/gemm_1200.toml -j 2 --only drc --seed N --out build/gemm_1200/drc_seedN
+
+Every draw passed. Each also held the GDS to the database (every wire, via, pin
+and cell), and each left unjudged the markers of rules that stock blocks break
+too:
+
+=======  =======  ==========  ====================  =======  ========
+seed     verdict  violations  stock markers, rules  windows  time (s)
+=======  =======  ==========  ====================  =======  ========
+default  PASS     0           105,094 in 16         147      6,319
+2        PASS     0           108,380 in 14         147      9,241
+3        PASS     0           107,385 in 16         147      9,190
+4        PASS     0           106,723 in 13         147      7,073
+=======  =======  ==========  ====================  =======  ========
+
+The default draw ran on six cores inside the whole run. Seeds 2 and 3 ran side by
+side while the release run still built and signed off other levels, and seed 4
+ran alone after it.
+
+Windows reached
+~~~~~~~~~~~~~~~
+
+A draw lists its windows only as numbered files (``windowN.gds`` in ``drc/``, in
+the order of the draw), and neither its report nor the command lines give a
+window's box. As for release 1.2 (run record "Masks and DRC windows of the
+metal-only change"), each file was placed on the window that holds nearly all of
+its shapes within 1 um, here with ``flow/drc_draws.py place``, and ``flow/drc_draws.py
+count`` joined the four lists. The release 1.2 rule asks for 99% of a file's
+shapes, and it stopped on ``window143.gds`` of seed 2. That file holds only 4,078
+shapes, 98.48% of them near window 6,10 and at most 17.51% near any other. The
+rest belong to one cell 0.108 um wide at x = 48.0 um, 11.6 um west of the
+window. Files are therefore placed at 95%. Eight files of seeds 2 to 4 were
+placed between 97.43% and 98.57%, all others at 99.00% or more, and no file had
+more than 81.15% near a second window. The 147 files of each draw fell on 147
+different windows, and the four lists joined as follows::
+
+  drc_draws: 4 draws reached 259 of 735 windows, 84 by one draw and 175 by more; 476 reached by none
+
+=================================  =======  =======  ===========
+windows                            on die   reached  by no draw
+=================================  =======  =======  ===========
+outside the tile array             355      229      126
+over channels or the array's edge  200      23       177
+inside one tile                    180      7        173
+all                                735      259      476
+=================================  =======  =======  ===========
+
+The split by region was counted from the eight tile placements in the top's DEF
+and the tile's outline (43.848 x 85.320 um), by a short script that was not kept.
+The draws overlap far more than uniform draws would, since four uniform draws of
+147 would reach about 434 windows. They favour the windows outside the array and
+reach few over it.
+
+Not checked
+~~~~~~~~~~~
+
+476 of the top's 735 windows were judged by none of the four draws, 177 of them
+over the channels between tiles and along the array's edges, where the nets
+between neighbouring tiles cross. Windows inside one tile hold the tile's own
+layout and any top wiring over it. The tile's layout is also judged in the tile's
+own sign-off draws, the wiring over it only here. The windows reached rest on placing each file by its content on an even
+35 x 21 grid, not on a list from the command.
