@@ -92,10 +92,9 @@ judged remain, besides those of release 1.1 below that still hold:
   power and the drop are estimates, and the grade's power limits are met on
   estimates.
 - Sign-off's DRC judges a fifth of the top's windows in each draw. The default
-  draw and those of seeds 2 and 3 on the grade's GDS passed and together reached
-  237 of its 735 windows; 498 were judged by none (run record "Release run",
-  section Release 1.3). A draw of seed 4 was not finished when these notes were
-  written. Markers in the rules that stock blocks also break are not judged.
+  draw and those of seeds 2, 3 and 4 on the grade's GDS passed and together
+  reached 259 of its 735 windows; 476 were judged by none (run record "Closing
+  the 1.2 GHz grade", section DRC draws). Markers in the rules that stock blocks also break are not judged.
 - The tile's hold at FF is +10.3 ps and the whole flat design's +10.9 ps, where
   the tile's constraints keep 10 ps of margin for flat timing.
 - The tile's leakage at SS and 100 C rose by 77% with SLVT (165.4 uW against

@@ -52,8 +52,8 @@ beside the other runs. Their main figures::
   gemm_1200: setup_slack_ns=0.013038 hold_slack_ns=0.012775 power_mw=181.82 die_area_um2=71919 cell_area_um2=9912.5 wire_length_um=4.7956e+05
 
 The default DRC draw of the grade's top passed on 147 of its 735 windows, and so
-did the draws of seeds 2 and 3 (run record "Closing the 1.2 GHz grade", section
-DRC draws). The four faults of the REVISION value were caught at each grade level.
+did the draws of seeds 2, 3 and 4 (run record "Closing the 1.2 GHz grade",
+section DRC draws). The four faults of the REVISION value were caught at each grade level.
 
 The release guards and the grade's checks, run in the same build beside the end of
 ``make signoff`` (``make release-guards``, ``make grade-checks``)::
@@ -92,12 +92,10 @@ is release 1.2's.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- A fourth DRC draw of the grade's top (seed 4) was started after the draws of
-  seeds 2 and 3 and was still running when this record was written; the windows
-  that the three finished draws reached are counted in the run record "Closing the
-  1.2 GHz grade".
-  The default draw and seeds 2 and 3 together reached 237 of the 735 windows,
-  and 498 were reached by none (``flow/drc_draws.py count``).
+- DRC judges a fifth of the top's windows in each draw. A fourth draw (seed 4)
+  ran after ``make signoff`` and passed like the default draw and seeds 2 and 3;
+  the four together reached 259 of the 735 windows, and 476 were reached by none
+  (run record "Closing the 1.2 GHz grade", section DRC draws).
 - ``make grade-floorplan-checks`` and ``make grade-slvt-report`` came after
   ``c73188f`` and ran on the working build's layouts, which equal the release
   build's byte for byte.
