@@ -23,6 +23,9 @@ include flow/tile.mk
 -include flow/grade.mk
 -include flow/grade_checks.mk
 -include flow/grade_report.mk
+-include tools/lp.mk
+-include flow/lp_source.mk
+-include flow/lp.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
 

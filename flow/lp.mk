@@ -1,0 +1,262 @@
+# release 1.4: both levels, laid out by the released stage scripts in a copy of the flow
+# The copy takes release 1.2's constraints under their own names and holds release 1.4's changes to the
+# stage scripts, so no file that releases 1.1 to 1.3 read is changed.
+LP_TILE ?= build/gemm_tile_lp
+LP_TOP ?= build/gemm_lp
+LP_FLOW := $(LP_TOP)/flow
+LP_TILE_NETLIST := build/synth/gemm_tile.v
+LP_TOP_NETLIST ?= $(LP_TOP)/synth/gemm.v
+LP_PIN_ORDER := grade/gemm_1.2_pin_order.csv
+LP_SCRIPTS := flow/grade/top_pins.tcl $(sort $(wildcard flow/lp/*.tcl))
+CLEAN_DIRS += $(LP_TILE) $(LP_TOP)
+
+# clock tree
+# smaller LVT buffers than the released list, since the tree's buffers draw a sixth of each level's power
+LP_TREE_SIZES := 4 8 12f 16f 24
+LP_TREE_ROOT := BUFx24_ASAP7_75t_L
+
+# flow copy
+LP_FLOW_SCRIPTS := flow/common.tcl flow/spares.tcl flow/spare_cells.tcl $(sort $(wildcard flow/tile_*.tcl flow/top_*.tcl)) \
+  tools/stream.tcl tools/stream_top.tcl
+LP_FLOW_INPUTS := $(LP_FLOW_SCRIPTS) constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc \
+  constraints/gemm_func.sdc constraints/gemm_shift.sdc /opt/signoff/sdc.tcl $(LP_SCRIPTS)
+LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT)
+LP_TREE_LINE := set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx$${size}_ASAP7_75t_L }]
+LP_ROOT_LINE := clock_tree_synthesis -buf_list $$tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$$::env(CTS_ARGS)
+
+$(LP_FLOW)/stamp: FORCE
+	@mkdir -p $(LP_FLOW)
+	@{ sha256sum $(LP_FLOW_INPUTS); echo '$(LP_FLOW_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each edit of a copied script is checked, so that a change of the released script stops make
+$(LP_FLOW)/ready: $(LP_FLOW)/stamp
+	rm -rf $(LP_FLOW)/flow $(LP_FLOW)/tools $(LP_FLOW)/constraints $@
+	mkdir -p $(LP_FLOW)/flow $(LP_FLOW)/tools $(LP_FLOW)/constraints
+	cp $(filter flow/%,$(LP_FLOW_SCRIPTS)) $(LP_FLOW)/flow/
+	cp $(filter tools/%,$(LP_FLOW_SCRIPTS)) $(LP_FLOW)/tools/
+	cp constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc constraints/gemm_func.sdc \
+	  constraints/gemm_shift.sdc $(LP_FLOW)/constraints/
+	cp $(LP_SCRIPTS) $(LP_FLOW)/flow/
+	for level in tile top; do \
+	  grep -qxF '$(LP_TREE_LINE)' $(LP_FLOW)/flow/$${level}_cts.tcl && \
+	  grep -qxF '$(LP_ROOT_LINE)' $(LP_FLOW)/flow/$${level}_cts.tcl && \
+	  sed -i -e 's/^set tree_buffers \[lmap size {4 8 12f 16f 24}/set tree_buffers [lmap size {$(LP_TREE_SIZES)}/' \
+	    -e 's/-root_buf BUFx24_ASAP7_75t_L {/-root_buf $(LP_TREE_ROOT) {/' $(LP_FLOW)/flow/$${level}_cts.tcl && \
+	  grep -q '^set tree_buffers \[lmap size {$(LP_TREE_SIZES)}' $(LP_FLOW)/flow/$${level}_cts.tcl || exit 1; \
+	done
+	grep -qx 'global_connect' $(LP_FLOW)/flow/top_scan.tcl
+	sed -i 's|^global_connect$$|source flow/gate_test_enable.tcl\nglobal_connect|' $(LP_FLOW)/flow/top_scan.tcl
+	grep -qx 'source flow/gate_test_enable.tcl' $(LP_FLOW)/flow/top_scan.tcl
+	touch $@
+
+.PHONY: lp-flow
+lp-flow: $(LP_FLOW)/ready
+
+# $(call lp_stage,SCRIPT,LOG,SETTINGS,THREADS)
+# every stage runs inside the copy, so the paths that it is given are absolute
+define lp_stage
+mkdir -p $(dir $(2)) && (cd $(LP_FLOW) && $(3) $(PNR) -no_init -no_splash -threads $(4) -exit $(1) > $(abspath $(2)) 2>&1) \
+  || { grep -m 10 -i '^error\|\[ERROR' $(2); echo "see $(2)"; exit 1; }
+endef
+
+# $(call lp_stamp,INPUTS,COMMAND)
+# a stage runs again when the hash of its inputs and its command changes, never on dates alone
+define lp_stamp
+$(file >$@.command,$(2))
+@hash=$$(sha256sum $(1) $@.command | sha256sum | cut -c1-64); \
+  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
+endef
+$(shell mkdir -p $(LP_TILE)/stamps $(LP_TOP)/stamps)
+
+# tile
+# release 1.0's synthesized tile at 60% in release 1.0's outline, at 889 ps with release 1.2's constraints
+lp_tile_settings = RESULTS=$(abspath $(LP_TILE)) HOLD_MARGIN=$(HOLD_MARGIN)
+LP_TILE_FLOORPLAN = $(call lp_stage,flow/tile_floorplan.tcl,$(LP_TILE)/logs/2_1_floorplan.log,$(lp_tile_settings) NETLIST=$(abspath $(LP_TILE_NETLIST)),$(THREADS))
+LP_TILE_SCAN = $(call lp_stage,flow/tile_scan.tcl,$(LP_TILE)/logs/2_2_scan.log,$(lp_tile_settings),$(THREADS))
+LP_TILE_PLACE = $(call lp_stage,flow/tile_place.tcl,$(LP_TILE)/logs/3_place.log,$(lp_tile_settings),$(THREADS))
+LP_TILE_CHECKS = $(call lp_stage,flow/tile_checks.tcl,$(LP_TILE)/logs/checks.log,$(lp_tile_settings),$(THREADS))
+LP_TILE_CTS = $(call lp_stage,flow/tile_cts.tcl,$(LP_TILE)/logs/4_cts.log,$(lp_tile_settings) CTS_ARGS='$(TREE_OPTIONS)',$(THREADS))
+LP_TILE_ROUTE = $(call lp_stage,flow/tile_route.tcl,$(LP_TILE)/logs/5_route.log,$(lp_tile_settings) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(LP_ROUTE_SETUP_GATE),$(THREADS))
+LP_TILE_ECO = $(call lp_stage,flow/tile_eco.tcl,$(LP_TILE)/logs/5_3_eco.log,$(lp_tile_settings),$(THREADS))
+LP_TILE_FINISH = $(call lp_stage,flow/tile_finish.tcl,$(LP_TILE)/logs/6_finish.log,$(lp_tile_settings) SOURCE=5_3_eco,$(THREADS))
+LP_TILE_STREAM = $(call lp_stage,tools/stream.tcl,$(LP_TILE)/logs/6_stream.log,DATABASE=$(abspath $(LP_TILE))/6_final.odb \
+  GDS=$(abspath $(LP_TILE))/6_final.gds,$(THREADS))
+LP_TILE_FINAL_CHECKS = $(call lp_stage,flow/tile_checks.tcl,$(LP_TILE)/logs/final_checks.log,$(lp_tile_settings) \
+  CHECK_DB=$(abspath $(LP_TILE))/6_final.odb,$(THREADS))
+LP_TILE_VIEWS = $(foreach corner,slow typical fast,$(call lp_stage,flow/tile_abstract.tcl,$(LP_TILE)/logs/abstract_$(corner).log,\
+  $(lp_tile_settings) SOURCE=6_final CORNER=$(corner),$(THREADS)) &&) true
+LP_TILE_IMAGE = cd $(LP_FLOW) && DEF=$(abspath $(LP_TILE))/6_final.def IMAGE=$(abspath doc/images/gemm_tile_lp_routed.png) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/tile_image.tcl \
+  > $(abspath $(LP_TILE))/logs/routed_image.log 2>&1
+
+# the routed tile may miss setup by at most this much before its timing ECO
+LP_ROUTE_SETUP_GATE := 20
+
+$(LP_TILE)/stamps/2_1_floorplan: $(LP_FLOW)/ready $(LP_TILE_NETLIST) FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $(LP_TILE_NETLIST),$(LP_TILE_FLOORPLAN))
+
+$(LP_TILE)/stamps/2_2_scan: $(LP_TILE)/2_1_floorplan.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_SCAN))
+
+$(LP_TILE)/stamps/3_place: $(LP_TILE)/2_2_scan.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_PLACE))
+
+$(LP_TILE)/stamps/checks: $(LP_TILE)/3_place.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_CHECKS))
+
+$(LP_TILE)/stamps/4_cts: $(LP_TILE)/3_place.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_CTS))
+
+$(LP_TILE)/stamps/5_route: $(LP_TILE)/4_cts.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_ROUTE))
+
+$(LP_TILE)/stamps/5_3_eco: $(LP_TILE)/5_2_route.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_ECO))
+
+$(LP_TILE)/stamps/6_finish: $(LP_TILE)/5_3_eco.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_FINISH))
+
+$(LP_TILE)/stamps/6_stream: $(LP_TILE)/6_final.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_STREAM))
+
+$(LP_TILE)/stamps/final_checks: $(LP_TILE)/6_final.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_FINAL_CHECKS))
+
+$(LP_TILE)/stamps/views: $(LP_TILE)/6_final.odb $(LP_TILE)/6_final.spef FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $^,$(LP_TILE_VIEWS))
+
+$(LP_TILE)/2_1_floorplan.odb: $(LP_TILE)/stamps/2_1_floorplan
+	$(LP_TILE_FLOORPLAN)
+
+$(LP_TILE)/2_2_scan.odb: $(LP_TILE)/stamps/2_2_scan
+	$(LP_TILE_SCAN)
+
+$(LP_TILE)/3_place.odb $(LP_TILE)/3_place.def $(LP_TILE)/3_place.v &: $(LP_TILE)/stamps/3_place
+	$(LP_TILE_PLACE)
+
+$(LP_TILE)/checks.passed: $(LP_TILE)/stamps/checks
+	$(LP_TILE_CHECKS)
+	touch $@
+
+$(LP_TILE)/4_cts.odb: $(LP_TILE)/stamps/4_cts
+	$(LP_TILE_CTS)
+
+$(LP_TILE)/5_2_route.odb $(LP_TILE)/5_2_route.spef &: $(LP_TILE)/stamps/5_route
+	$(LP_TILE_ROUTE)
+
+$(LP_TILE)/5_3_eco.odb: $(LP_TILE)/stamps/5_3_eco
+	$(LP_TILE_ECO)
+
+$(LP_TILE)/6_final.odb $(LP_TILE)/6_final.def $(LP_TILE)/6_final.v $(LP_TILE)/6_final.spef &: $(LP_TILE)/stamps/6_finish
+	$(LP_TILE_FINISH)
+
+$(LP_TILE)/6_final.gds: $(LP_TILE)/stamps/6_stream
+	$(LP_TILE_STREAM)
+
+$(LP_TILE)/final_checks.passed: $(LP_TILE)/stamps/final_checks
+	$(LP_TILE_FINAL_CHECKS)
+	touch $@
+
+$(LP_TILE)/gemm_tile.lef $(LP_TILE)/gemm_tile_slow.lib $(LP_TILE)/gemm_tile_typical.lib $(LP_TILE)/gemm_tile_fast.lib &: \
+  $(LP_TILE)/stamps/views
+	$(LP_TILE_VIEWS)
+
+doc/images/gemm_tile_lp_routed.png: $(LP_TILE)/6_final.def flow/tile_image.tcl
+	$(LP_TILE_IMAGE)
+
+.PHONY: lp-tile-place lp-tile-checks lp-tile-route lp-tile-final lp-tile-final-checks
+lp-tile-place: $(LP_TILE)/3_place.def
+lp-tile-checks: $(LP_TILE)/checks.passed
+lp-tile-route: $(LP_TILE)/5_3_eco.odb
+lp-tile-final: $(LP_TILE)/6_final.def $(LP_TILE)/6_final.gds $(LP_TILE)/gemm_tile_slow.lib \
+  doc/images/gemm_tile_lp_routed.png
+lp-tile-final-checks: $(LP_TILE)/final_checks.passed
+
+# top
+# release 1.2's arrangement, outline and M7 bands, with every pin placed from release 1.2's pin order
+LP_MEMORY_LEAD := $(TOP_MEMORY_LEAD)
+lp_top_settings = TOP_ARRANGEMENT=B PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(abspath $(LP_TOP)) \
+  TOP_NETLIST=$(abspath $(LP_TOP_NETLIST)) TILE_LEF=$(abspath $(LP_TILE))/gemm_tile.lef \
+  TILE_LIB=$(abspath $(LP_TILE))/gemm_tile_slow.lib TILE_FAST_LIB=$(abspath $(LP_TILE))/gemm_tile_fast.lib \
+  TILE_GDS=$(abspath $(LP_TILE))/6_final.gds PIN_ORDER=$(abspath $(LP_PIN_ORDER)) CTS_ARGS='$(TREE_OPTIONS)' \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(TOP_ROUTE_SETUP_GATE) \
+  MEMORY_LEAD=$(LP_MEMORY_LEAD)
+lp_top = $(call lp_stage,$(1),$(LP_TOP)/logs/$(2).log,$(lp_top_settings) $(3),$(TOP_THREADS))
+LP_TILE_VIEWS_FILES := $(LP_TILE)/gemm_tile.lef $(LP_TILE)/gemm_tile_slow.lib $(LP_TILE)/gemm_tile_fast.lib \
+  $(LP_TILE)/scan_chains.txt
+
+$(LP_TOP)/stamps/1_floorplan: $(LP_FLOW)/ready $(LP_TOP_NETLIST) $(LP_TILE_VIEWS_FILES) $(LP_PIN_ORDER) FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $(LP_TOP_NETLIST) $(LP_TILE_VIEWS_FILES) $(LP_PIN_ORDER),$(call lp_top,flow/top_floorplan.tcl,1_floorplan))
+
+$(LP_TOP)/stamps/2_scan: $(LP_TOP)/1_floorplan.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(call lp_top,flow/top_scan.tcl,2_scan))
+
+$(LP_TOP)/stamps/3_place: $(LP_TOP)/2_scan.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_place.tcl,3_place))
+
+$(LP_TOP)/stamps/4_cts: $(LP_TOP)/3_place.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_cts.tcl,4_cts))
+
+$(LP_TOP)/stamps/5_route: $(LP_TOP)/4_cts.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_route.tcl,5_route))
+
+$(LP_TOP)/stamps/5_3_eco: $(LP_TOP)/5_2_route.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_eco.tcl,5_3_eco))
+
+$(LP_TOP)/stamps/6_finish: $(LP_TOP)/5_3_eco.odb FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_finish.tcl,6_finish))
+
+$(LP_TOP)/stamps/6_stream: $(LP_TOP)/6_final.odb $(LP_TILE)/6_final.gds FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $^,$(call lp_top,tools/stream_top.tcl,6_stream))
+
+$(LP_TOP)/stamps/views: $(LP_TOP)/6_final.odb $(LP_TOP)/6_final.spef FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $^ $(LP_TILE_VIEWS_FILES),$(foreach corner,slow typical fast,$(call lp_top,flow/top_views.tcl,views_$(corner),CORNER=$(corner)) &&) true)
+
+$(LP_TOP)/stamps/sdc: $(LP_TOP)/6_final.odb $(LP_TOP)/6_final.spef FORCE
+	$(call lp_stamp,$(LP_FLOW)/stamp $^ $(LP_TILE_VIEWS_FILES),$(foreach mode,func shift,$(call lp_top,flow/top_sdc.tcl,sdc_$(mode),MODE=$(mode) OUT=$(abspath $(LP_TOP))/gemm_$(mode).sdc) &&) true)
+
+$(LP_TOP)/1_floorplan.odb: $(LP_TOP)/stamps/1_floorplan
+	$(call lp_top,flow/top_floorplan.tcl,1_floorplan)
+
+$(LP_TOP)/2_scan.odb: $(LP_TOP)/stamps/2_scan
+	$(call lp_top,flow/top_scan.tcl,2_scan)
+
+$(LP_TOP)/3_place.odb $(LP_TOP)/3_place.def &: $(LP_TOP)/stamps/3_place
+	$(call lp_top,flow/top_place.tcl,3_place)
+
+$(LP_TOP)/4_cts.odb: $(LP_TOP)/stamps/4_cts
+	$(call lp_top,flow/top_cts.tcl,4_cts)
+
+$(LP_TOP)/5_2_route.odb $(LP_TOP)/5_2_route.spef &: $(LP_TOP)/stamps/5_route
+	$(call lp_top,flow/top_route.tcl,5_route)
+
+$(LP_TOP)/5_3_eco.odb: $(LP_TOP)/stamps/5_3_eco
+	$(call lp_top,flow/top_eco.tcl,5_3_eco)
+
+$(LP_TOP)/6_final.odb $(LP_TOP)/6_final.def $(LP_TOP)/6_final.v $(LP_TOP)/6_final.spef $(LP_TOP)/gemm.lef &: \
+  $(LP_TOP)/stamps/6_finish
+	$(call lp_top,flow/top_finish.tcl,6_finish)
+
+$(LP_TOP)/6_final.gds: $(LP_TOP)/stamps/6_stream
+	$(call lp_top,tools/stream_top.tcl,6_stream)
+
+$(LP_TOP)/gemm_slow.lib $(LP_TOP)/gemm_typical.lib $(LP_TOP)/gemm_fast.lib &: $(LP_TOP)/stamps/views
+	$(foreach corner,slow typical fast,$(call lp_top,flow/top_views.tcl,views_$(corner),CORNER=$(corner)) &&) true
+
+$(LP_TOP)/gemm_func.sdc $(LP_TOP)/gemm_shift.sdc &: $(LP_TOP)/stamps/sdc
+	$(foreach mode,func shift,$(call lp_top,flow/top_sdc.tcl,sdc_$(mode),MODE=$(mode) OUT=$(abspath $(LP_TOP))/gemm_$(mode).sdc) &&) true
+
+doc/images/gemm_lp_routed.png: $(LP_TOP)/6_final.def flow/top_routed_image.tcl
+	cd $(LP_FLOW) && $(lp_top_settings) TOP_DEF=$(abspath $(LP_TOP))/6_final.def IMAGE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_splash -threads $(TOP_THREADS) -exit flow/top_routed_image.tcl \
+	  > $(abspath $(LP_TOP))/logs/routed_image.log 2>&1
+
+.PHONY: lp-top-place lp-top-route lp-top-final lp-final
+lp-top-place: $(LP_TOP)/3_place.def
+lp-top-route: $(LP_TOP)/5_3_eco.odb
+lp-top-final: $(LP_TOP)/6_final.def $(LP_TOP)/6_final.gds $(LP_TOP)/gemm_slow.lib $(LP_TOP)/gemm_func.sdc \
+  doc/images/gemm_lp_routed.png
+lp-final: lp-tile-final lp-top-final
+
