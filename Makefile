@@ -26,6 +26,8 @@ include flow/tile.mk
 -include tools/lp.mk
 -include flow/lp_source.mk
 -include flow/lp.mk
+-include flow/lp_checks.mk
+-include tests/trace/trace.mk
 
 synth: $(SYNTH_DIR)/gemm_tile.v $(if $(wildcard rtl/gemm.sv),$(SYNTH_DIR)/gemm.v)
 
