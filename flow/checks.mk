@@ -97,11 +97,12 @@ checks:
 	test $$failed -eq 0
 
 # every release from a clean build: release 1.1's two levels, the metal-only change of release 1.2 and the
-# 1.2 GHz grade, each to GDS with its sign-off and the project's checks on its layouts
-# Release 1.1's tile is built first, since the grade's top is synthesized against its view. The released
-# chain and the grade then run side by side; the grade's make is told never to remake the files of
-# release 1.1 that it reads, so the two never build the same file. Releases 1.1 and 1.2 are then held to
-# their fingerprints and view hashes, and the grade to release 1.2's slot.
+# 1.2 GHz grade and release 1.4, each to GDS with its sign-off and the project's checks on its layouts
+# Release 1.1's tile is built first, since the tops of the grade and of release 1.4 are synthesized
+# against its view. The released chain, the grade and release 1.4 then run side by side; the makes of the
+# grade and of release 1.4 are told never to remake the files of release 1.1 that they read, so no two
+# build the same file. Releases 1.1 to 1.3 are then held to their fingerprints and view hashes, and the
+# grade and release 1.4 to release 1.2's slot.
 # A failed build stops the run, and every sign-off and check runs even when an earlier one fails. Make
 # runs each line that holds a recursive make even under -n, so the sign-off command stands on a line of
 # its own and the failures are gathered in a file.
@@ -112,11 +113,14 @@ GRADE_READS_RELEASED := -o $(SYNTH_DIR)/gemm_tile.v -o $(TILE_DIR)/gemm_tile_slo
 signoff:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TILE_GOAL)
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory -j 2 signoff-released signoff-grade
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory -j 3 signoff-released signoff-grade signoff-lp
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory release-guards || echo release-guards >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	python3 flow/cell_count.py $(GRADE_TILE)/6_final.def $(GRADE_TOP)/6_final.def > $(GRADE_CHECKS_DIR)/cells.txt \
 	  && cat $(GRADE_CHECKS_DIR)/cells.txt || echo cell-count-1.3 >> $(SIGNOFF_FAILED)
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory lp-checks || echo lp-checks >> $(SIGNOFF_FAILED)
+	python3 flow/cell_count.py $(LP_TILE)/6_final.def $(LP_TOP)/6_final.def > $(LP_CHECKS_DIR)/cells.txt \
+	  && cat $(LP_CHECKS_DIR)/cells.txt || echo cell-count-1.4 >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed in $$(cat $(SIGNOFF_FAILED) | xargs)"; exit 1; fi
 
 # release 1.1, then release 1.2 with its checks and its clock arrivals held to 1.1's

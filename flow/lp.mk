@@ -11,18 +11,25 @@ LP_SCRIPTS := flow/grade/top_pins.tcl $(sort $(wildcard flow/lp/*.tcl))
 CLEAN_DIRS += $(LP_TILE) $(LP_TOP)
 
 # clock tree
-# smaller LVT buffers than the released list, since the tree's buffers draw a sixth of each level's power
-LP_TREE_SIZES := 4 8 12f 16f 24
-LP_TREE_ROOT := BUFx24_ASAP7_75t_L
+# LVT buffers up to BUFx8 with a BUFx12f root; the tile's power moved by 0.6% against the released list
+LP_TREE_SIZES := 4 6f 8
+LP_TREE_ROOT := BUFx12f_ASAP7_75t_L
+
+# power recovery on the routed wires
+# after the routed repair, cells on paths with slack are sized down and swapped to a higher threshold
+# until this much setup slack is left (ps), and hold is repaired again; an empty percentage leaves it out
+LP_RECOVER_POWER :=
+LP_RECOVER_MARGIN := 15
 
 # flow copy
 LP_FLOW_SCRIPTS := flow/common.tcl flow/spares.tcl flow/spare_cells.tcl $(sort $(wildcard flow/tile_*.tcl flow/top_*.tcl)) \
   tools/stream.tcl tools/stream_top.tcl
 LP_FLOW_INPUTS := $(LP_FLOW_SCRIPTS) constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc \
   constraints/gemm_func.sdc constraints/gemm_shift.sdc /opt/signoff/sdc.tcl $(LP_SCRIPTS)
-LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT)
+LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT) recover {$(LP_RECOVER_POWER)} margin $(LP_RECOVER_MARGIN)
 LP_TREE_LINE := set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx$${size}_ASAP7_75t_L }]
 LP_ROOT_LINE := clock_tree_synthesis -buf_list $$tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$$::env(CTS_ARGS)
+LP_REPAIR_LINE := repair_timing -setup -hold -hold_margin $$::env(HOLD_MARGIN)
 
 $(LP_FLOW)/stamp: FORCE
 	@mkdir -p $(LP_FLOW)
@@ -45,6 +52,12 @@ $(LP_FLOW)/ready: $(LP_FLOW)/stamp
 	    -e 's/-root_buf BUFx24_ASAP7_75t_L {/-root_buf $(LP_TREE_ROOT) {/' $(LP_FLOW)/flow/$${level}_cts.tcl && \
 	  grep -q '^set tree_buffers \[lmap size {$(LP_TREE_SIZES)}' $(LP_FLOW)/flow/$${level}_cts.tcl || exit 1; \
 	done
+	$(if $(LP_RECOVER_POWER),for level in tile top; do \
+	  test "$$(grep -cxF '$(LP_REPAIR_LINE)' $(LP_FLOW)/flow/$${level}_eco.tcl)" = 1 || exit 1; \
+	  sed -i 's/^repair_timing -setup -hold -hold_margin \$$::env(HOLD_MARGIN)$$/&\nrepair_timing -recover_power $(LP_RECOVER_POWER) -setup_margin $(LP_RECOVER_MARGIN)\n&/' \
+	    $(LP_FLOW)/flow/$${level}_eco.tcl; \
+	  grep -qx 'repair_timing -recover_power $(LP_RECOVER_POWER) -setup_margin $(LP_RECOVER_MARGIN)' $(LP_FLOW)/flow/$${level}_eco.tcl || exit 1; \
+	done)
 	grep -qx 'global_connect' $(LP_FLOW)/flow/top_scan.tcl
 	sed -i 's|^global_connect$$|source flow/gate_test_enable.tcl\nglobal_connect|' $(LP_FLOW)/flow/top_scan.tcl
 	grep -qx 'source flow/gate_test_enable.tcl' $(LP_FLOW)/flow/top_scan.tcl
@@ -260,3 +273,18 @@ lp-top-final: $(LP_TOP)/6_final.def $(LP_TOP)/6_final.gds $(LP_TOP)/gemm_slow.li
   doc/images/gemm_lp_routed.png
 lp-final: lp-tile-final lp-top-final
 
+
+# scan inputs into the tiles in func, stage by stage
+# the class that release 1.2 met by only 4.2 ps, reported from placement to the finished top
+LP_SCAN_STAGES := 3_place 4_cts 5_1_global_route 5_3_eco 6_final
+
+.PHONY: lp-scan-class
+lp-scan-class: $(LP_TOP)/6_final.odb $(LP_TILE)/gemm_tile_slow.lib
+	rm -f $(LP_TOP)/reports/scan_class.txt
+	for stage in $(LP_SCAN_STAGES); do \
+	  STAGE=$$stage TOP_BUILD=$(abspath $(LP_TOP)) PLATFORM_DIR=$(PLATFORM_DIR) TILE_LIB=$(abspath $(LP_TILE))/gemm_tile_slow.lib \
+	    OUT=$(LP_TOP)/reports/scan_class_$$stage.txt $(PNR) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/lp_scan_class.tcl \
+	    > $(LP_TOP)/logs/scan_class_$$stage.log 2>&1 || { tail -n 3 $(LP_TOP)/logs/scan_class_$$stage.log; exit 1; }; \
+	  cat $(LP_TOP)/reports/scan_class_$$stage.txt >> $(LP_TOP)/reports/scan_class.txt; \
+	done
+	cat $(LP_TOP)/reports/scan_class.txt
