@@ -20,6 +20,8 @@ comparison                  reference                        rebuilt files
 top GDS of release 1.2      ``eco/gemm_1.2.fingerprint``     ``build/gemm_eco/6_final.gds``
 22 hand-off views of 1.1    ``eco/handoff_1.1.hashes``       ``build/handoff_1.1``
 22 hand-off views of 1.2    ``eco/handoff_1.2.hashes``       ``build/handoff``
+top GDS of release 1.3      ``grade/gemm_1.3.fingerprint``   ``build/gemm_1200/6_final.gds``
+22 hand-off views of 1.3    ``grade/handoff_1.3.hashes``     ``build/handoff_1.3``
 ==========================  ===============================  ==============================
 
 The target depends on ``handoff`` and on ``handoff-1.1``, so it gathers both
@@ -145,6 +147,97 @@ comparisons passed and the target failed, as it must::
 A copy of the 1.2 hand-off without ``gemm_fast.spef`` failed the comparison
 with that view named as missing.
 
+Release 1.3
+-----------
+
+The 1.2 GHz grade (``gemm_tile_1200`` and ``gemm_1200``) is held like release
+1.2. Its top GDS is compared to ``grade/gemm_1.3.fingerprint``, and the 22 views
+that ``make handoff-1.3`` gathers into ``build/handoff_1.3`` to
+``grade/handoff_1.3.hashes``. Both targets also depend on ``grade-final`` and
+``handoff-1.3`` now, and the verdict of ``release-guards`` counts its five
+comparisons.
+
+Both references were written from the build of the release run of 1.3
+(``/var/cache/gemm-release13``, run record "Release run", section "Release
+1.3"), which ran ``make signoff`` from a fresh clone of ``c73188f`` in an empty
+build folder. Each file notes its source in its header::
+
+  flow/gds_fingerprint.py write /var/cache/gemm-release13/gemm_1200/6_final.gds grade/gemm_1.3.fingerprint --note ...
+  flow/view_hashes.py write /var/cache/gemm-release13/handoff_1.3 grade/handoff_1.3.hashes --note ...
+
+  gds_fingerprint: /var/cache/gemm-release13/gemm_1200/6_final.gds, 136783672 bytes, 292 cells, read in 7.3 s, fingerprint in 20.0 s, grade/gemm_1.3.fingerprint 364436 bytes
+  view_hashes: 22 views of /var/cache/gemm-release13/handoff_1.3, 24 stamp lines removed, written to grade/handoff_1.3.hashes (25.6 s)
+
+The working build's ``build/gemm_1200/6_final.gds`` is the same file as the
+release build's (sha256 ``180a7b9ed5f1...``, 136,783,672 bytes). The working
+build held no ``build/handoff_1.3``, so the recipe of ``handoff-1.3`` gathered
+its views into a scratch folder, with ``grade-final`` held back so that only the
+copies and the pin order ran (1 s)::
+
+  make -o grade-final GRADE_HANDOFF=/tmp/h4/working/handoff_1.3 handoff-1.3
+
+Every one of those 22 views equals the release build's byte for byte. None of
+them has the hash of a view of release 1.2.
+
+Comparisons of 1.3
+~~~~~~~~~~~~~~~~~~
+
+``make release-guards`` was not run, because its prerequisites visit every stage
+of all levels. The five comparisons of its recipe ran one after another with the
+scripts on the working build, with 1.2's hand-off from
+``build/release_guards/handoff`` as above and 1.3's from the scratch folder::
+
+  gds_fingerprint: PASS, build/gemm_eco/6_final.gds matches eco/gemm_1.2.fingerprint: 280 cells, 3820 layers by cell (23.5 s)
+  view_hashes: PASS, build/handoff_1.1 matches eco/handoff_1.1.hashes: 22 views, 24 stamp lines removed (29.9 s)
+  view_hashes: PASS, build/release_guards/handoff matches eco/handoff_1.2.hashes: 22 views, 24 stamp lines removed (23.4 s)
+  gds_fingerprint: PASS, build/gemm_1200/6_final.gds matches grade/gemm_1.3.fingerprint: 292 cells, 4046 layers by cell (25.0 s)
+  view_hashes: PASS, /tmp/h4/working/handoff_1.3 matches grade/handoff_1.3.hashes: 22 views, 24 stamp lines removed (21.9 s)
+
+They took 125 s with a peak of 715 MiB, while other jobs ran on the machine.
+
+Faults of 1.3
+~~~~~~~~~~~~~
+
+``release-guards-fault`` also moves the lowest M2 box of the grade's top by 1 nm
+and alters the tile's abstract (``gemm_tile.lef``) of 1.3's hand-off. The
+altered copies of both GDS files are now named by release (``gemm_1.2.gds``,
+``gemm_1.3.gds``). The two faults of 1.3 were first made and compared by hand in
+``/tmp/h4/fault``, whose other 21 views are links to the scratch hand-off::
+
+  flow/gds_fingerprint.py fault build/gemm_1200/6_final.gds /tmp/h4/fault/gemm_1.3.gds
+  flow/view_hashes.py fault /tmp/h4/working/handoff_1.3/gemm_tile.lef /tmp/h4/fault/handoff_1.3/gemm_tile.lef
+  flow/gds_fingerprint.py compare grade/gemm_1.3.fingerprint /tmp/h4/fault/gemm_1.3.gds
+  flow/view_hashes.py compare grade/handoff_1.3.hashes /tmp/h4/fault/handoff_1.3
+
+  gds_fingerprint: moved the box (123.336,0.036;141.21,0.054) um of cell gemm on M2 (20/0) by 0.001 um in x, written to /tmp/h4/fault/gemm_1.3.gds
+  view_hashes: line 18 of /tmp/h4/working/handoff_1.3/gemm_tile.lef, 'RECT  0 49.776 0.084 49.8 ;' now 'RECT  0 49.777 0.084 49.8 ;', written to /tmp/h4/fault/handoff_1.3/gemm_tile.lef
+  gds_fingerprint: cell gemm, M2 (20/0): 253532 eb00c4f153e6, now 253532 8d2eae5a53a9
+  gds_fingerprint: FAIL, /tmp/h4/fault/gemm_1.3.gds differs from grade/gemm_1.3.fingerprint in 1 cells (layers 1, placements 0), cells only in the fingerprint 0, only in the GDS 0 (20.3 s)
+  view_hashes: gemm_tile.lef: lef, 3605 lines, 1 removed, 491816fa1864, now lef, 3605 lines, 1 removed, 1bb7fe24ed9f
+  view_hashes: FAIL, /tmp/h4/fault/handoff_1.3 differs from grade/handoff_1.3.hashes in 1 of 22 views, missing 0, not listed 0 (30.8 s)
+
+Both exited 1 with exactly the altered cell and layer, or the altered view,
+listed. The target's own recipe then ran with its prerequisites held back and its
+folders moved to scratch, and it passed on all five faults in 151 s::
+
+  make -o handoff -o handoff-1.1 -o grade-final -o handoff-1.3 RELEASE_GUARDS_DIR=/tmp/h4/guards \
+    HANDOFF_DIR=build/release_guards/handoff GRADE_HANDOFF=/tmp/h4/working/handoff_1.3 release-guards-fault
+
+  release-guards-fault: PASS, the 1.2 GDS check failed on the moved box alone
+  release-guards-fault: PASS, the 1.3 GDS check failed on the moved box alone
+  release-guards-fault: PASS, the 1.1 view check failed on the altered view alone
+  release-guards-fault: PASS, the 1.2 view check failed on the altered view alone
+  release-guards-fault: PASS, the 1.3 view check failed on the altered view alone
+
+No unaltered copy of 1.3 went through the target. Its comparisons exit 0
+(above), and the verdict needs exit 1, as the unaltered 1.1 view showed.
+
+``make -n release-guards release-guards-fault`` exits 0 in the working build and
+lists both recipes after the stages behind the stamps. Note that ``make -n``
+expands the stamp recipes and so rewrites the command file beside each stamp with
+the thread counts of the call; the grade's 19 files that it changed were put back
+from a copy.
+
 Not checked
 -----------
 
@@ -156,3 +249,9 @@ names, text sizes, the GDS header). A date written in the body of a view, away
 from its header, would change its hash, and none was seen. The pin order files
 name the LEF and DEF they were read from, so moving the hand-off's source folder
 changes their hashes.
+
+For release 1.3, neither target ran with its prerequisites, and
+``build/handoff_1.3`` was not made in the working build. In an empty build folder
+``make -n`` of either target stops with no rule for
+``build/gemm_tile/scan_chains.txt``, which the tile's placement script writes
+beside its database. It stopped there before this change as well.
