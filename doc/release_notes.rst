@@ -15,6 +15,10 @@ Release 1.3). ``signoff run --release`` then gave SIGNOFF PASS on
 ``gemm_tile_1200`` (29 checks passed) and ``gemm_1200`` (31) with nothing open.
 Release 1.2 stays the product at 1.125 GHz.
 
+Commits after ``c73188f`` add make targets of further checks and reports, change
+documents and run records, and add release 1.4 in files of its own. None of them
+changes a layout or a view of release 1.3.
+
 The register
 ~~~~~~~~~~~~
 
@@ -93,8 +97,9 @@ judged remain, besides those of release 1.1 below that still hold:
   estimates.
 - Sign-off's DRC judges a fifth of the top's windows in each draw. The default
   draw and those of seeds 2, 3 and 4 on the grade's GDS passed and together
-  reached 259 of its 735 windows; 476 were judged by none (run record "Closing
-  the 1.2 GHz grade", section DRC draws). Markers in the rules that stock blocks also break are not judged.
+  reached 259 of its 735 windows, most of them outside the tile array. 476 were
+  judged by none, 177 of them over the channels and the array's edges (run record
+  "Closing the 1.2 GHz grade", section DRC draws). Markers in the rules that stock blocks also break are not judged.
 - The tile's hold at FF is +10.3 ps and the whole flat design's +10.9 ps, where
   the tile's constraints keep 10 ps of margin for flat timing.
 - The tile's leakage at SS and 100 C rose by 77% with SLVT (165.4 uW against
@@ -113,7 +118,9 @@ Rebuilding and checking
 From a clone of the release commit, ``make signoff`` rebuilds releases 1.1, 1.2
 and 1.3 and signs off all five levels; ``make handoff`` writes the hand-off views
 of releases 1.2 and 1.3. ``make grade-final`` builds the grade alone, once release
-1.1's tile (``make tile-final``) exists.
+1.1's tile (``make tile-final``) exists. ``grade/`` holds the grade's REVISION
+patch, its further RTL patches (none) and release 1.2's pin order, from which its
+pins are placed.
 
 
 Version 1.2
@@ -132,6 +139,12 @@ all three levels ran at it in the same build (run record "Release run", section
 Release 1.2). Later commits change documents, the project's own layout
 comparison scripts and a stand-in DRC check only.
 
+.. image:: images/gemm_eco_region.png
+   :width: 420
+
+The change lies on M1 to M4 west of tile (0, 0). The picture (``make eco-images``)
+draws the changed shapes in red over release 1.2's layout.
+
 The register
 ~~~~~~~~~~~~
 
@@ -140,7 +153,8 @@ minor release (2). A write to it is ignored and its response carries 0x0102. No
 access to it raises a status bit, and addresses 0x5 to 0xF of node 0 still read
 0. Releases 1.0 and 1.1 read 0 at address 0x4, so software takes 0 as "1.0 or
 1.1". No other register, port, budget or unit changed, and the tile is release
-1.1's.
+1.1's. The RTL and bench change is the patch ``eco/revision.patch``, which make
+applies to a copy of the sources, so the RTL stays frozen at commit ``657ffbb``.
 
 What changed for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,30 +171,74 @@ What changed for the integrator
   from 813.6 to 816.1 ps at SS (run record "Metal-only change of
   release 1.2").
 
-Main figures
-~~~~~~~~~~~~
+Targets and figures
+~~~~~~~~~~~~~~~~~~~
 
-Every figure comes from the release run of release 1.2 and equals release
-1.1's, except where the run record "Metal-only change of release 1.2" says
+The figures come from the release run of release 1.2 (commits ``f825f94`` and
+``9b9f3ec``), except the leakage and the power of a tile and of the own logic,
+which were read later from release 1.2's layouts and sign-off results. They equal
+release 1.1's, except where the run record "Metal-only change of release 1.2" says
 otherwise: 8 spare gates of group 26 are in use, 16 nets were routed again, and
 the top's wire length grew by 76 um to 476,166 um.
+Where the top has figures of both ``gemm`` and ``gemm_eco``, those of
+``gemm_eco`` are given. In the last column, sign-off means the whole sign-off runs
+of the release build and checks the project's checks in it, and the other names
+are make targets, run records or bench runs. Cell counts leave out fill, tap,
+decap and spare cells (180 at the tile, 620 at the top). The whole design's flat
+setup in ``func`` is that of a scan input on its 445 ps budget.
 
-=======================================  ==================================  ========
-figure                                   value                               run
-=======================================  ==================================  ========
-cells added, removed, resized, moved     0, 0, 0, 0                          sign-off
-nets rerouted                            16                                  sign-off
-masks changed                            7 (M1, V1, M2, V2, M3, V3, M4)      checks
-setup at SS in ``func``, tile / top      +31.8 ps / +4.2 ps                  sign-off
-hold at FF in ``func``, tile / top       +10.9 ps / +12.7 ps                 sign-off
-whole flat design, setup / hold          0.0 ps / +11.9 ps in ``func``       checks
-worst functional path, flat, setup       +13.2 ps                            checks
-clock skew across the hierarchy          77.3 ps (target 90 ps)              checks
-memory clock leads                       56.0 to 63.3 ps, each within 0.0    checks
-                                         ps of 1.1's
-static IR drop, tile / top               0.32% / 1.42% (estimate)            sign-off
-power on the workload at TT              172.1 mW (estimate)                 sign-off
-=======================================  ==================================  ========
+====================================  ==================  ======================  ==========================
+figure                                required            value                   run
+====================================  ==================  ======================  ==========================
+clock at SS, 0.63 V, 100 C            889 ps              889 ps                  sign-off
+result tile interval                  at most 2,450       2,066 cycles            bench ``workload``
+                                      cycles
+cells added, removed, resized, moved  0                   0, 0, 0, 0              sign-off
+nets rerouted                                             16                      sign-off
+masks changed                         M1 to M4 and vias   7 (M1, V1, M2, V2, M3,  ``make eco-masks``
+                                                          V3, M4)
+memory leads and skew against 1.1     within 1 ps         0.0 ps                  ``clock_compare``
+DRC windows of the changed wiring     every one judged    3 of 4 (15, 10 open)    DRC draws
+faults of the REVISION lines caught   all                 16 of 16                sign-off
+setup at SS in ``func``, tile / top   slack >= 0          +31.8 / +4.2 ps         sign-off
+hold at FF in ``func``, tile / top    slack >= 0          +10.9 / +12.7 ps        sign-off
+``shift``, setup / hold, top          slack >= 0          +685.0 / +12.7 ps       sign-off
+whole flat design, setup / hold       setup and hold met  0.0 / +11.9 ps in       checks
+                                                          ``func``
+worst functional path, flat           setup met           +13.2 ps                checks
+flat seam timing, setup / hold        setup and hold met  +166.3 / +39.6 ps       checks
+clock skew across the hierarchy       at most 90 ps       77.3 ps                 checks
+memory clock lead before flop mean    55 to 65 ps         56.0 to 63.3 ps         checks
+latest flop after the flop mean       at most 25 ps       14.0 ps                 checks
+hold into the memory inputs at FF     slack >= 0          +22.4 ps                checks
+insertion at the tile flops           at most 595 ps      437.0 ps                checks
+port registers from mean arrival      within 30 ps        12.5 ps                 sign-off
+static IR drop, tile / top            1.0% / 2.0%         0.32% / 1.42%           sign-off
+                                                          (estimate)
+SLVT share, tile / top                at most 32%         0.0% / 3.0%             checks
+leakage at SS, tile / top's cells     reported            93.3 / 414.6 uW         ``make grade-slvt-report``
+pin offset of tile-to-tile nets       0                   0 over 1,242 nets       checks
+die area, tile                        3,742 um2           3,741.1 um2             sign-off
+die area, top                         76,650 um2 (goals   71,919.1 um2            sign-off
+                                      85,175 and 71,920
+                                      um2)
+cells, tile                           about 24,000        14,873 synthesized,     ``make cell-count``
+                                                          17,049 placed
+cells, the top's own logic            about 16,000        45,229 synthesized,     ``make cell-count``
+                                                          65,979 placed
+cells, whole engine                   about 208,000       202,371 placed          ``make cell-count``
+top repair cells / hold buffers       reported            17,088 / 2,945          ``make cell-count``
+tile utilization at start             60%                 60.0%                   tile placement
+channels between tiles                at most 10 um       5.4 and 8.2 um          top placement
+M7 tracks kept free                   one third           33.4% in 11 bands       floorplan checks
+coverage, lines and branches          at least 90%        100% at both levels     sign-off
+mutants caught, tile / top            reported            26 of 30 / 28 of 30,    sign-off
+                                                          control 17 of 20 / 20
+                                                          of 20
+power on the workload at TT           reported            172.1 mW (estimate)     sign-off
+power of a tile / own logic           reported            6.762 / 17.465 mW       ``check-power_share``
+                                                          (estimate)
+====================================  ==================  ======================  ==========================
 
 Open or not judged
 ~~~~~~~~~~~~~~~~~~
@@ -192,8 +250,24 @@ windows that hold the changed wiring, three were judged by draws on the 1.2 GDS
 by none of 27 draws; it stands open in ``signoff/pending``, and the project's
 window check, the kit's deck on the same clip of the 1.1 and 1.2 GDS, found no
 new marker there (run record "Metal-only change of release 1.2", section DRC).
+The release bars' own draw of 147 windows did not reach it either, and the row
+was added after the release runs, whose list of open items was empty. Sign-off
+1.6d, tried again, still draws a fifth of the windows by seed and cannot be
+pointed at one.
 The model has no registers, so REVISION is checked by the bench's own register
 model only.
+
+Rebuilding and checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final`` runs the start check and the change on release 1.1's finished
+top and writes the GDS, views and pictures of release 1.2 to ``build/gemm_eco``.
+``make eco-bench`` runs the bench on the patched copy of the sources, and ``make
+eco-synth`` synthesizes the patched RTL. ``make eco-masks`` lists the masks that
+changed between the GDS of releases 1.1 and 1.2, and ``make eco-windows`` the DRC
+windows of the changed wiring with the draws that judged them. ``eco/`` holds the
+patch, the change's design file, the fingerprints of the layouts of releases 1.1
+and 1.2 and the hashes of both releases' hand-off views.
 
 Version 1.1
 -----------
@@ -407,3 +481,52 @@ first command took 49 minutes of wall time with a peak of 14.3 GB of memory, and
 the release runs took 9 and 33 minutes. The test command
 of the continuous integration is ``make ci``, which runs the quicker steps named
 in the README.
+
+Make targets and CI
+-------------------
+
+The make targets of the present tree for the released levels:
+
+===========================  ==============================================================
+target                       builds
+===========================  ==============================================================
+``make bench``               every bench run in Verilator, in ``build/bench``
+``make bench-rows``          the bench at ``TILE_ROWS`` = 6 and 7 (outside sign-off)
+``make synth``               both levels' netlists
+``make tile-place``          the tile through placement, its abstract and picture
+``make tile-final``          the tile through routing, ECO and finish, with its GDS and views
+``make top-place``           the top through placement
+``make top-final``           the top through routing, ECO and finish, with its GDS and views
+``make eco-final``           release 1.2: the start check, the change on 1.1's finished top,
+                             its GDS, views and pictures, in ``build/gemm_eco``
+``make eco-bench``           the bench of release 1.2 on the patched copy of the sources
+``make eco-synth``           the netlist synthesized from release 1.2's patched RTL
+``make eco-masks``           the masks changed between the GDS of releases 1.1 and 1.2
+``make eco-windows``         the DRC windows of the changed wiring and the draws that judged
+                             them
+``make grade-final``         release 1.3: both levels to GDS with their views and pictures,
+                             in ``build/gemm_tile_1200`` and ``build/gemm_1200``
+``make grade-checks``        the project's checks on release 1.3's layouts, flat timing at
+                             833 ps, the drop-in comparison with release 1.2, the power
+                             share and the floorplan checks
+``make grade-slvt-report``   SLVT by kind and leakage at SS of releases 1.2 and 1.3
+``make release-guards``      releases 1.1 and 1.2 held to their fingerprints and view hashes
+``make handoff``             the hand-off views of release 1.2 in ``build/handoff`` and of
+                             release 1.3 in ``build/handoff_1.3``
+``make ci``                  the CI steps
+``make checks``              the project's own checks
+``make signoff``             releases 1.1, 1.2 and 1.3 to GDS with the sign-off of all
+                             five levels, the checks on the layouts of 1.2 and 1.3, the
+                             release guards and the cell counts
+                             (``SIGNOFF_OPTIONS=--record`` renews ``runs/signoff.csv``)
+``make cell-count``          the placed cells of both levels by kind and of the whole engine
+===========================  ==============================================================
+
+``make ci``, which CI runs through ``.ci/run``, has nine steps: the model's checks,
+sign-off's lock, design, bench, coverage and mutants checks at both levels and on
+the patched sources of releases 1.2 and 1.3, the tile's flow through placement
+with the proof of its netlist against the RTL, early sign-off of both placed
+levels, and the floorplan and scan checks. It ends with a line that counts the
+steps that passed and failed. A run of ``.ci/run`` on a clean clone of commit
+``7a37211`` passed all nine steps in 24 minutes, with one DRC draw running beside
+it.
