@@ -41,3 +41,23 @@ lp-synth: $(LP_SYNTH_DIR)/gemm.v
 lp-bench: lp-source
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(LP_BENCH_DIR) \
 	  BENCH_SOURCES='$(LP_RTL) $(addprefix $(LP_SOURCE)/,$(BENCH_MODELS)) $(LP_SOURCE)/tb/gemm_tb.sv'
+
+# data holds of release 1.4
+# Each new enable is forced high in a copy of release 1.4's sources, which must then give release 1.2's
+# traces, so that the hold only saves power; the faults that force each low are in signoff/gemm_lp.toml.
+LP_FORCED_SOURCE := build/gemm_lp/forced_high/src
+LP_HOLDS := 'op_tvalid\s*&\s*op_tready:beat_data' 'accepted:raw_wdata'
+
+.PHONY: lp-holds-forced-high
+lp-holds-forced-high: lp-source
+	rm -rf $(dir $(LP_FORCED_SOURCE)) && mkdir -p $(LP_FORCED_SOURCE)
+	cp -r $(addprefix $(LP_SOURCE)/,$(GRADE_FOLDERS)) $(LP_FORCED_SOURCE)/
+	for hold in $(LP_HOLDS); do \
+	  condition=$${hold%%:*}; register=$${hold#*:}; \
+	  perl -0pi -e "s/if \($$condition\) begin(\s+$$register <=)/if (1\x27b1) begin\$$1/ or die \"no hold of $$register\n\"" \
+	    $(LP_FORCED_SOURCE)/rtl/gemm_load.sv || exit 1; \
+	done
+	grep -c "if (1'b1) begin" $(LP_FORCED_SOURCE)/rtl/gemm_load.sv | grep -qx 2
+	touch $(LP_FORCED_SOURCE)/patched
+	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory trace-compare TRACE_COPY=$(LP_FORCED_SOURCE) \
+	  'TRACE_SOURCE_TARGET.$(LP_FORCED_SOURCE)='

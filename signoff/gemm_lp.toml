@@ -110,3 +110,14 @@ fails = "bench"
 name = "revision_bit_9_set"
 build = '''perl -0pi -e "s/REVISION = 16'h0104/REVISION = 16'h0304/ or die" build/gemm_lp/src/rtl/gemm_pkg.sv'''
 fails = "bench"
+
+# data holds of release 1.4, each forced low
+[[fault]]
+name = "operand_word_never_taken"
+build = '''perl -0pi -e "s/if \(op_tvalid & op_tready\) begin/if (1'b0) begin/ or die" build/gemm_lp/src/rtl/gemm_load.sv'''
+fails = "bench"
+
+[[fault]]
+name = "raw_write_word_never_taken"
+build = '''perl -0pi -e "s/if \(accepted\) begin\n      raw_wdata/if (1'b0) begin\n      raw_wdata/ or die" build/gemm_lp/src/rtl/gemm_load.sv'''
+fails = "bench"
