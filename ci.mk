@@ -1,6 +1,7 @@
 # continuous integration: every step runs, the summary line counts them
 CI_DIR := build/ci
-CI_STEPS := model tile-function top-function eco-function grade-function tile-flow tile-early floorplan-checks top-early
+CI_STEPS := model tile-function top-function eco-function grade-function lp-function lp-trace tile-flow tile-early floorplan-checks \
+  top-early
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
@@ -36,6 +37,15 @@ ci-step-eco-function:
 ci-step-grade-function:
 	$(MAKE) grade-source
 	signoff run signoff/gemm_1200.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_grade_function
+
+ci-step-lp-function:
+	$(MAKE) lp-source
+	signoff run signoff/gemm_lp.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_lp_function
+
+# release 1.4's outputs against release 1.2's on every bench run, and the comparison failing on a delayed output
+ci-step-lp-trace:
+	$(MAKE) trace-compare
+	$(MAKE) trace-compare-fault
 
 ci-step-tile-flow:
 	$(MAKE) ci-flow

@@ -24,16 +24,21 @@ LP_RECOVER_MARGIN := 15
 # price of power in placement and repair, for each level
 # percent of area that 1% of power is worth; from 1 on, placement lines registers up by their clock, and
 # an empty value leaves the level's stages as released
-LP_TILE_AREA_PER_POWER :=
-LP_TOP_AREA_PER_POWER :=
+LP_TILE_AREA_PER_POWER := 10
+LP_TOP_AREA_PER_POWER := 3
 LP_POWER_STAGES := place cts route eco
 
 # layers of the scan inputs into tile column 0, from their west pins; empty leaves them to the router
-LP_SCAN_INPUT_LAYERS :=
+LP_SCAN_INPUT_LAYERS := M5-M6
 
 # hold at the fast corner (ps) that the tile's scan inputs keep when their hold buffers are trimmed after
 # the routed repair; empty leaves them as repaired
-LP_SCAN_HOLD_KEEP :=
+LP_SCAN_HOLD_KEEP := 5
+
+# threshold swaps in the tile after the routed repair: LVT cells with more setup slack than the first
+# value (ps) take their RVT twins, and the worst slack keeps the second; an empty first value leaves them
+LP_SWAP_SLACK := 60
+LP_SWAP_KEEP := 15
 
 upper = $(subst tile,TILE,$(subst top,TOP,$(1)))
 
@@ -42,7 +47,7 @@ LP_FLOW_SCRIPTS := flow/common.tcl flow/spares.tcl flow/spare_cells.tcl $(sort $
   tools/stream.tcl tools/stream_top.tcl
 LP_FLOW_INPUTS := $(LP_FLOW_SCRIPTS) constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc \
   constraints/gemm_func.sdc constraints/gemm_shift.sdc /opt/signoff/sdc.tcl $(LP_SCRIPTS)
-LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT) recover {$(LP_RECOVER_POWER)} margin $(LP_RECOVER_MARGIN) power {$(LP_TILE_AREA_PER_POWER)} {$(LP_TOP_AREA_PER_POWER)} scan {$(LP_SCAN_INPUT_LAYERS)} hold {$(LP_SCAN_HOLD_KEEP)}
+LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT) recover {$(LP_RECOVER_POWER)} margin $(LP_RECOVER_MARGIN) power {$(LP_TILE_AREA_PER_POWER)} {$(LP_TOP_AREA_PER_POWER)} scan {$(LP_SCAN_INPUT_LAYERS)} hold {$(LP_SCAN_HOLD_KEEP)} swap {$(LP_SWAP_SLACK)} {$(LP_SWAP_KEEP)}
 LP_TREE_LINE := set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx$${size}_ASAP7_75t_L }]
 LP_ROOT_LINE := clock_tree_synthesis -buf_list $$tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$$::env(CTS_ARGS)
 LP_REPAIR_LINE := repair_timing -setup -hold -hold_margin $$::env(HOLD_MARGIN)
@@ -85,6 +90,9 @@ $(LP_FLOW)/ready: $(LP_FLOW)/stamp
 	$(if $(LP_SCAN_HOLD_KEEP),test "$$(grep -cxF 'dict for {name net} $$changed {' $(LP_FLOW)/flow/tile_eco.tcl)" = 1 && \
 	  sed -i 's|^dict for {name net} $$changed {$$|set ::env(SCAN_HOLD_KEEP) $(LP_SCAN_HOLD_KEEP)\nsource flow/scan_input_hold.tcl\n&|' \
 	    $(LP_FLOW)/flow/tile_eco.tcl && grep -qx 'source flow/scan_input_hold.tcl' $(LP_FLOW)/flow/tile_eco.tcl)
+	$(if $(LP_SWAP_SLACK),test "$$(grep -cxF 'dict for {name net} $$changed {' $(LP_FLOW)/flow/tile_eco.tcl)" = 1 && \
+	  sed -i 's|^dict for {name net} $$changed {$$|set ::env(SWAP_SLACK) $(LP_SWAP_SLACK)\nset ::env(SWAP_KEEP) $(LP_SWAP_KEEP)\nsource flow/threshold_swap.tcl\n&|' \
+	    $(LP_FLOW)/flow/tile_eco.tcl && grep -qx 'source flow/threshold_swap.tcl' $(LP_FLOW)/flow/tile_eco.tcl)
 	grep -qx 'global_connect' $(LP_FLOW)/flow/top_scan.tcl
 	sed -i 's|^global_connect$$|source flow/gate_test_enable.tcl\nglobal_connect|' $(LP_FLOW)/flow/top_scan.tcl
 	grep -qx 'source flow/gate_test_enable.tcl' $(LP_FLOW)/flow/top_scan.tcl

@@ -1,6 +1,7 @@
 # project checks on release 1.4's layouts
 # the checks of release 1.2 with release 1.4's views, flat timing at 889 ps, the drop-in comparison with
-# release 1.2's top, and the power of the top's own logic and of the tiles
+# release 1.2's top, the power of the top's own logic and of the tiles, and the outputs against release
+# 1.2's on every bench run, also with each data hold forced high
 LP_CHECKS_DIR := build/checks_lp
 CLEAN_DIRS += $(LP_CHECKS_DIR)
 
@@ -25,6 +26,8 @@ lp-checks:
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-power_share-lp || echo power_share >> $(LP_CHECKS_DIR)/failed
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-logic_power || echo logic_power >> $(LP_CHECKS_DIR)/failed
 	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory lp-floorplan-checks || echo floorplan >> $(LP_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory trace-compare || echo trace >> $(LP_CHECKS_DIR)/failed
+	@$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory lp-holds-forced-high || echo holds-forced-high >> $(LP_CHECKS_DIR)/failed
 	@if [ -s $(LP_CHECKS_DIR)/failed ]; then echo "lp-checks: failed in $$(cat $(LP_CHECKS_DIR)/failed | xargs)"; exit 1; fi
 	@echo "lp-checks: PASS"
 

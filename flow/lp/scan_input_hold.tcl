@@ -1,8 +1,8 @@
 # hold buffers of the scan inputs
 # Repair pads each scan input with four or five hold buffers for the -27 ps hop between tiles, and at
 # the slow corner they cost the top's scan inputs into tile column 0 about 125 ps of their budget in
-# func. Buffers go from the flop's end while the fast corner keeps SCAN_HOLD_KEEP ps of hold there; the
-# nets that they leave are routed again.
+# func. Each is tried from the flop's end and goes if the fast corner keeps SCAN_HOLD_KEEP ps of hold
+# there; the nets that the removed ones leave are routed again.
 proc scan_input_chain {port} {
   global block
   set net [[$block findBTerm $port] getNet]
@@ -44,16 +44,16 @@ foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {
   set before [scan_input_hold_slack $escaped]
   foreach buffer [lreverse $chain] {
     if {![string match hold* $buffer]} {
-      break
+      continue
     }
     begin_trial
     remove_buffers $buffer
     if {[scan_input_hold_slack $escaped] < $::env(SCAN_HOLD_KEEP)} {
       end_trial -undo
-      break
+    } else {
+      end_trial -keep
+      lappend scan_hold_removed $buffer
     }
-    end_trial -keep
-    lappend scan_hold_removed $buffer
   }
   puts [format "%s: hold at the fast corner %.1f ps before, %.1f ps after, into %s" $port $before \
     [scan_input_hold_slack $escaped] $escaped]
