@@ -10,10 +10,18 @@ LP_PIN_ORDER := grade/gemm_1.2_pin_order.csv
 LP_SCRIPTS := flow/grade/top_pins.tcl $(sort $(wildcard flow/lp/*.tcl))
 CLEAN_DIRS += $(LP_TILE) $(LP_TOP)
 
-# clock tree
-# LVT buffers up to BUFx8 with a BUFx12f root; the tile's power moved by 0.6% against the released list
-LP_TREE_SIZES := 4 6f 8
-LP_TREE_ROOT := BUFx12f_ASAP7_75t_L
+# clock tree of each level
+# LVT buffers up to BUFx8 with a BUFx12f root; in the tile they take 1.3% of its power beside the price
+# of power below, and at the top the released list gave no better skew split
+LP_TILE_TREE_SIZES := 4 6f 8
+LP_TILE_TREE_ROOT := BUFx12f_ASAP7_75t_L
+LP_TOP_TREE_SIZES := 4 6f 8
+LP_TOP_TREE_ROOT := BUFx12f_ASAP7_75t_L
+LP_TOP_TREE_OPTIONS = $(TREE_OPTIONS)
+
+# the top's tree evened out right after it is built, before the memory leads and tile feeds are set, to
+# this skew (ps); empty leaves it as built
+LP_TOP_TREE_REPAIR :=
 
 # power recovery on the routed wires
 # after the routed repair, cells on paths with slack are sized down and swapped to a higher threshold
@@ -31,9 +39,13 @@ LP_POWER_STAGES := place cts route eco
 # layers of the scan inputs into tile column 0, from their west pins; empty leaves them to the router
 LP_SCAN_INPUT_LAYERS := M5-M6
 
+# lateness of the clocks of tile column 0 against the other tiles (ps); release 1.2 gave 8 ps for the
+# scan inputs' margin, which the two settings around this one give at their cause
+LP_COLUMN0_OFFSET := 0.0
+
 # hold at the fast corner (ps) that the tile's scan inputs keep when their hold buffers are trimmed after
 # the routed repair; empty leaves them as repaired
-LP_SCAN_HOLD_KEEP := 5
+LP_SCAN_HOLD_KEEP := 2.5
 
 # threshold swaps in the tile after the routed repair: LVT cells with more setup slack than the first
 # value (ps) take their RVT twins, and the worst slack keeps the second; an empty first value leaves them
@@ -47,7 +59,7 @@ LP_FLOW_SCRIPTS := flow/common.tcl flow/spares.tcl flow/spare_cells.tcl $(sort $
   tools/stream.tcl tools/stream_top.tcl
 LP_FLOW_INPUTS := $(LP_FLOW_SCRIPTS) constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc \
   constraints/gemm_func.sdc constraints/gemm_shift.sdc /opt/signoff/sdc.tcl $(LP_SCRIPTS)
-LP_FLOW_SETTINGS = tree {$(LP_TREE_SIZES)} root $(LP_TREE_ROOT) recover {$(LP_RECOVER_POWER)} margin $(LP_RECOVER_MARGIN) power {$(LP_TILE_AREA_PER_POWER)} {$(LP_TOP_AREA_PER_POWER)} scan {$(LP_SCAN_INPUT_LAYERS)} hold {$(LP_SCAN_HOLD_KEEP)} swap {$(LP_SWAP_SLACK)} {$(LP_SWAP_KEEP)}
+LP_FLOW_SETTINGS = tree {$(LP_TILE_TREE_SIZES)} $(LP_TILE_TREE_ROOT) {$(LP_TOP_TREE_SIZES)} $(LP_TOP_TREE_ROOT) repair {$(LP_TOP_TREE_REPAIR)} recover {$(LP_RECOVER_POWER)} margin $(LP_RECOVER_MARGIN) power {$(LP_TILE_AREA_PER_POWER)} {$(LP_TOP_AREA_PER_POWER)} scan {$(LP_SCAN_INPUT_LAYERS)} hold {$(LP_SCAN_HOLD_KEEP)} column {$(LP_COLUMN0_OFFSET)} swap {$(LP_SWAP_SLACK)} {$(LP_SWAP_KEEP)}
 LP_TREE_LINE := set tree_buffers [lmap size {4 8 12f 16f 24} { string cat BUFx$${size}_ASAP7_75t_L }]
 LP_ROOT_LINE := clock_tree_synthesis -buf_list $$tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$$::env(CTS_ARGS)
 LP_REPAIR_LINE := repair_timing -setup -hold -hold_margin $$::env(HOLD_MARGIN)
@@ -66,13 +78,11 @@ $(LP_FLOW)/ready: $(LP_FLOW)/stamp
 	cp constraints/gemm_tile_func.sdc constraints/gemm_tile_shift.sdc constraints/gemm_func.sdc \
 	  constraints/gemm_shift.sdc $(LP_FLOW)/constraints/
 	cp $(LP_SCRIPTS) $(LP_FLOW)/flow/
-	for level in tile top; do \
-	  grep -qxF '$(LP_TREE_LINE)' $(LP_FLOW)/flow/$${level}_cts.tcl && \
-	  grep -qxF '$(LP_ROOT_LINE)' $(LP_FLOW)/flow/$${level}_cts.tcl && \
-	  sed -i -e 's/^set tree_buffers \[lmap size {4 8 12f 16f 24}/set tree_buffers [lmap size {$(LP_TREE_SIZES)}/' \
-	    -e 's/-root_buf BUFx24_ASAP7_75t_L {/-root_buf $(LP_TREE_ROOT) {/' $(LP_FLOW)/flow/$${level}_cts.tcl && \
-	  grep -q '^set tree_buffers \[lmap size {$(LP_TREE_SIZES)}' $(LP_FLOW)/flow/$${level}_cts.tcl || exit 1; \
-	done
+	$(foreach level,tile top,grep -qxF '$(LP_TREE_LINE)' $(LP_FLOW)/flow/$(level)_cts.tcl && \
+	  grep -qxF '$(LP_ROOT_LINE)' $(LP_FLOW)/flow/$(level)_cts.tcl && \
+	  sed -i -e 's/^set tree_buffers \[lmap size {4 8 12f 16f 24}/set tree_buffers [lmap size {$(LP_$(call upper,$(level))_TREE_SIZES)}/' \
+	    -e 's/-root_buf BUFx24_ASAP7_75t_L {/-root_buf $(LP_$(call upper,$(level))_TREE_ROOT) {/' $(LP_FLOW)/flow/$(level)_cts.tcl && \
+	  grep -q '^set tree_buffers \[lmap size {$(LP_$(call upper,$(level))_TREE_SIZES)}' $(LP_FLOW)/flow/$(level)_cts.tcl;)
 	$(if $(LP_RECOVER_POWER),for level in tile top; do \
 	  test "$$(grep -cxF '$(LP_REPAIR_LINE)' $(LP_FLOW)/flow/$${level}_eco.tcl)" = 1 || exit 1; \
 	  sed -i 's/^repair_timing -setup -hold -hold_margin \$$::env(HOLD_MARGIN)$$/&\nrepair_timing -recover_power $(LP_RECOVER_POWER) -setup_margin $(LP_RECOVER_MARGIN)\n&/' \
@@ -93,6 +103,12 @@ $(LP_FLOW)/ready: $(LP_FLOW)/stamp
 	$(if $(LP_SWAP_SLACK),test "$$(grep -cxF 'dict for {name net} $$changed {' $(LP_FLOW)/flow/tile_eco.tcl)" = 1 && \
 	  sed -i 's|^dict for {name net} $$changed {$$|set ::env(SWAP_SLACK) $(LP_SWAP_SLACK)\nset ::env(SWAP_KEEP) $(LP_SWAP_KEEP)\nsource flow/threshold_swap.tcl\n&|' \
 	    $(LP_FLOW)/flow/tile_eco.tcl && grep -qx 'source flow/threshold_swap.tcl' $(LP_FLOW)/flow/tile_eco.tcl)
+	$(if $(LP_TOP_TREE_REPAIR),grep -qxF '$(LP_ROOT_LINE)' flow/top_cts.tcl && \
+	  sed -i 's/^clock_tree_synthesis -buf_list .*$$/&\nrepair_clock_tree -max_skew $(LP_TOP_TREE_REPAIR) -no_timing/' \
+	    $(LP_FLOW)/flow/top_cts.tcl && grep -qx 'repair_clock_tree -max_skew $(LP_TOP_TREE_REPAIR) -no_timing' $(LP_FLOW)/flow/top_cts.tcl)
+	grep -qx 'set column0_offset 8.0' $(LP_FLOW)/flow/top_cts.tcl
+	sed -i 's/^set column0_offset 8.0$$/set column0_offset $(LP_COLUMN0_OFFSET)/' $(LP_FLOW)/flow/top_cts.tcl
+	grep -qx 'set column0_offset $(LP_COLUMN0_OFFSET)' $(LP_FLOW)/flow/top_cts.tcl
 	grep -qx 'global_connect' $(LP_FLOW)/flow/top_scan.tcl
 	sed -i 's|^global_connect$$|source flow/gate_test_enable.tcl\nglobal_connect|' $(LP_FLOW)/flow/top_scan.tcl
 	grep -qx 'source flow/gate_test_enable.tcl' $(LP_FLOW)/flow/top_scan.tcl
@@ -228,7 +244,7 @@ LP_MEMORY_LEAD := $(TOP_MEMORY_LEAD)
 lp_top_settings = TOP_ARRANGEMENT=B PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(abspath $(LP_TOP)) \
   TOP_NETLIST=$(abspath $(LP_TOP_NETLIST)) TILE_LEF=$(abspath $(LP_TILE))/gemm_tile.lef \
   TILE_LIB=$(abspath $(LP_TILE))/gemm_tile_slow.lib TILE_FAST_LIB=$(abspath $(LP_TILE))/gemm_tile_fast.lib \
-  TILE_GDS=$(abspath $(LP_TILE))/6_final.gds PIN_ORDER=$(abspath $(LP_PIN_ORDER)) CTS_ARGS='$(TREE_OPTIONS)' \
+  TILE_GDS=$(abspath $(LP_TILE))/6_final.gds PIN_ORDER=$(abspath $(LP_PIN_ORDER)) CTS_ARGS='$(LP_TOP_TREE_OPTIONS)' \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SETUP_GATE=$(TOP_ROUTE_SETUP_GATE) \
   MEMORY_LEAD=$(LP_MEMORY_LEAD)
 lp_top = $(call lp_stage,$(1),$(LP_TOP)/logs/$(2).log,$(lp_top_settings) $(3),$(TOP_THREADS))
@@ -323,3 +339,28 @@ lp-scan-class: $(LP_TOP)/6_final.odb $(LP_TILE)/gemm_tile_slow.lib
 	  cat $(LP_TOP)/reports/scan_class_$$stage.txt >> $(LP_TOP)/reports/scan_class.txt; \
 	done
 	cat $(LP_TOP)/reports/scan_class.txt
+
+# hand-off views of release 1.4
+# the set of release 1.2 in a folder of its own; the top's outline, pins, bands and supply shapes are
+# release 1.2's, and its netlist, timing views and extraction release 1.4's
+LP_HANDOFF := build/handoff_1.4
+CLEAN_DIRS += $(LP_HANDOFF)
+
+.PHONY: handoff-1.4
+handoff: handoff-1.4
+handoff-1.4: lp-final $(LP_TOP)/gemm_typical.lib $(LP_TOP)/gemm_fast.lib $(LP_TOP)/gemm_shift.sdc
+	rm -rf $(LP_HANDOFF) && mkdir -p $(LP_HANDOFF)
+	cp $(LP_TOP)/6_final.gds $(LP_HANDOFF)/gemm.gds
+	cp $(LP_TOP)/gemm.lef $(LP_HANDOFF)/gemm.lef
+	cp $(LP_TOP)/6_final.v $(LP_HANDOFF)/gemm.v
+	for corner in slow typical fast; do cp $(LP_TOP)/6_final.spef $(LP_HANDOFF)/gemm_$$corner.spef; done
+	cp $(LP_TOP)/scan_chains.txt $(LP_HANDOFF)/gemm_scan_chains.txt
+	cp $(LP_TOP)/gemm_func.sdc $(LP_TOP)/gemm_shift.sdc $(LP_HANDOFF)/
+	cp $(LP_TOP)/gemm_slow.lib $(LP_TOP)/gemm_typical.lib $(LP_TOP)/gemm_fast.lib $(LP_HANDOFF)/
+	cp $(LP_TILE)/gemm_tile.lef $(LP_TILE)/gemm_tile_slow.lib $(LP_TILE)/gemm_tile_typical.lib \
+	  $(LP_TILE)/gemm_tile_fast.lib $(LP_HANDOFF)/
+	cp $(LP_TILE)/6_final.v $(LP_HANDOFF)/gemm_tile.v
+	for corner in slow typical fast; do cp $(LP_TILE)/6_final.spef $(LP_HANDOFF)/gemm_tile_$$corner.spef; done
+	python3 flow/pin_order.py $(LP_TILE)/gemm_tile.lef $(LP_TILE)/6_final.def $(LP_HANDOFF)/gemm_tile_pin_order.csv
+	python3 flow/pin_order.py $(LP_TOP)/gemm.lef $(LP_TOP)/6_final.def $(LP_HANDOFF)/gemm_pin_order.csv
+	test "$$(ls $(LP_HANDOFF) | wc -l)" = 22
