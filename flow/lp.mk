@@ -45,7 +45,7 @@ LP_COLUMN0_OFFSET := 0.0
 
 # hold at the fast corner (ps) that the tile's scan inputs keep when their hold buffers are trimmed after
 # the routed repair; empty leaves them as repaired
-LP_SCAN_HOLD_KEEP := 2.5
+LP_SCAN_HOLD_KEEP := 5
 
 # threshold swaps in the tile after the routed repair: LVT cells with more setup slack than the first
 # value (ps) take their RVT twins, and the worst slack keeps the second; an empty first value leaves them
