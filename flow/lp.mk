@@ -39,9 +39,10 @@ LP_POWER_STAGES := place cts route eco
 # layers of the scan inputs into tile column 0, from their west pins; empty leaves them to the router
 LP_SCAN_INPUT_LAYERS := M5-M6
 
-# lateness of the clocks of tile column 0 against the other tiles (ps); release 1.2 gave 8 ps for the
-# scan inputs' margin, which the two settings around this one give at their cause
-LP_COLUMN0_OFFSET := 0.0
+# lateness of the clocks of tile column 0 against the other tiles (ps), release 1.2's 8 ps for the scan
+# inputs into them; at 0 those missed by up to 9.7 ps, since only the tile's scan inputs 0 and 2 keep 5 ps
+# of hold at FF without a buffer
+LP_COLUMN0_OFFSET := 8.0
 
 # hold at the fast corner (ps) that the tile's scan inputs keep when their hold buffers are trimmed after
 # the routed repair; empty leaves them as repaired
