@@ -348,3 +348,86 @@ grade").
        grade-slvt-report`` in release-1.3: SLVT 5.5% of the tile's cells and 3.9% of
        the top's, leakage at SS 165.35 uW in the tile and 478.55 uW in the top's
        own cells (run record "Closing the 1.2 GHz grade").
+
+Release 1.4, power recovery
+---------------------------
+
+The plan's section on release 1.4 was read in the same way before its layout work
+started, and gave the cases Y1 to Y5. Lp-1 is the working build of release 1.4 at
+commit ``096bf00``, from which both levels were signed off (run record "Power recovery
+of release 1.4").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Y1
+     - high
+     - The plan took releases 1.1 and 1.2 out of ``make signoff``, against the
+       requirement that it rebuild every level, the ECO included. The checks it
+       kept read that chain: the drop-in check reads release 1.2's abstract and
+       DEF, and the tops' synthesis reads release 1.1's tile views, so from a
+       fresh clone they could neither run nor rebuild that chain unasked.
+     - ``make signoff`` builds release 1.1's tile, then runs the chain of releases
+       1.1 and 1.2, the grade and release 1.4 side by side, then the release
+       guards and the checks of the grade and of release 1.4. The drop-in check
+       of release 1.4 names release 1.2's abstract and DEF as prerequisites, and
+       the top's synthesis release 1.1's tile view. The grade's GDS and its 22
+       views join the fingerprints and view hashes.
+     - ``make release-guards``: 5 of 5 comparisons pass on releases 1.1 to 1.3,
+       and ``make release-guards-fault`` sees the grade's GDS and view checks
+       fail on their altered copies (run record "Guards of releases 1.1 and
+       1.2", section Release 1.3). The whole ``make signoff`` of seven levels
+       from a fresh clone has not been run or timed; that stays open.
+   * - Y2
+     - medium
+     - Rounded power limits would fail a design that meets exactly 10% less logic
+       power with release 1.2's accesses, and the memories' figure moves with the
+       placement of their read nets.
+     - The limits come from the unrounded figures: the engine at most 164.92 mW,
+       the own logic at most 17.465 mW, tiles and own logic together at most
+       64.405 mW. The memories are reported, not bounded.
+     - sign-off's power figure at both levels in lp-1 and ``make lp-checks``
+       (``check-power_share-lp`` and ``check-logic_power``); the logic check
+       fails on release 1.2's reports at 64.405 mW and passes them at 71.562 mW
+       (``make check-logic_power-fault``).
+   * - Y3
+     - medium
+     - The bench writes no files and is locked, and a register without a reset
+       starts at a value that follows its name and scope, so a renamed register
+       would make traces differ with no fault.
+     - ``tests/trace`` instantiates the unchanged bench, writes every output of
+       ``gemm`` on both edges of both clocks, and is built for release 1.2's copy
+       and release 1.4's with the same options and zero start values.
+     - ``make trace-compare``: 12 of 12 bench runs equal but for the REVISION
+       answers; ``make trace-compare-fault`` fails on ``ring_out_valid`` delayed
+       by one cycle. Both also run in CI.
+   * - Y4
+     - medium
+     - Sign-off's mutants are drawn over all of the RTL, so they say nothing of a
+       new enable.
+     - The two data holds of ``lp/rtl/10_operand_hold.patch`` each have a fault
+       in ``signoff/gemm_lp.toml`` that forces them low, which must fail the
+       bench, and ``make lp-holds-forced-high`` forces both high, which must give
+       release 1.2's traces. The clock gates that synthesis adds sit on the
+       RTL's own enables and are proved by sign-off's equivalence check.
+     - the faults check of ``gemm_lp`` in lp-1 and ``make lp-holds-forced-high``
+       (12 of 12 bench runs equal to release 1.2's).
+   * - Y5
+     - medium
+     - Release 1.2's top met +4.2 ps, and the whole design 0.0 ps, on the scan
+       inputs into tile column 0 on their 445 ps in ``func``, and a re-placed top
+       could start short.
+     - The class is reported from placement on by ``make lp-scan-class``. Its
+       causes were taken in the layout: the eight nets are routed on M5 and M6,
+       and the tile's hold buffers between a scan input and its chain's first
+       register are trimmed to 5 ps of hold at FF, since the top's wire gives
+       column 0 the hold that the tile pads for the hop between tiles.
+     - ``make lp-scan-class`` on lp-1 (run record "Power recovery of release
+       1.4", section Scan inputs into tile column 0) and sign-off's timing of
+       ``gemm_lp``.

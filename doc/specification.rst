@@ -614,3 +614,97 @@ Every other target of release 1.2 stays: scan shift at 100 MHz, the skew across
 the hierarchy within 90 ps with the split of the section Clock tree of the top,
 at most 595 ps of insertion at the tile flops, the drop shares of 1.0% in the tile
 and 2.0% in the top, and a result tile interval of at most 2,450 cycles.
+
+Release 1.4: power recovery
+---------------------------
+
+Release 1.4 is release 1.2's function at 889 ps with less power in the logic. It
+takes release 1.2's place on the die as the grade does: the top's outline, every
+pin with its direction, layer and track, the pin order, the M7 bands and the
+shapes of both supply nets are release 1.2's, and the tile keeps release 1.0's
+outline and pins. Release 1.2's constraints stay exactly, the port budgets, the
+scan budgets in ``func`` and the exceptions included, so the grade's changes to
+them do not apply.
+
+=============  =======================  ==================================================
+level          build folder             starts from
+=============  =======================  ==================================================
+gemm_tile_lp   ``build/gemm_tile_lp``   release 1.0's synthesized tile netlist, at 60% in
+                                        release 1.0's outline
+gemm_lp        ``build/gemm_lp``        release 1.4's RTL synthesized with clock gates on
+                                        the RTL's enables, with every pin placed from
+                                        release 1.2's pin order
+=============  =======================  ==================================================
+
+The RTL is release 1.2's with REVISION at 0x0104 (section Revision register) and one
+change in the load unit, made by applying release 1.2's patch, release 1.4's
+REVISION patch and the patches in ``lp/rtl`` to a copy of the sources in
+``build/gemm_lp/src``. make stops when the copy's testbench, model or cases differ
+from release 1.2's in any line but the expected REVISION value, or when a patch in
+``lp/rtl`` names a file outside ``rtl/``.
+
+Operand word
+~~~~~~~~~~~~
+
+The load unit's port register takes ``op_tdata`` only in a cycle with
+``op_tvalid`` and ``op_tready`` both high, and the raw memories' write register
+takes it only in the cycle after, when the beat is accepted. In every other cycle
+both hold their word. Release 1.2 loaded both in every cycle, although the word is
+used only in the cycle after a transfer, so the change alters no output and no
+cycle count. ``make trace-compare`` holds every output port of ``gemm`` to release
+1.2's on both edges of both clocks in every bench run, and ``make
+lp-holds-forced-high`` does so with both holds forced high.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis turns each enable of the top's RTL that holds 8 bits or more into clock
+gates (``ICGx1_ASAP7_75t_R``), with at most 64 bits behind a gate. The gates are
+found on the RTL's own enables, so none adds a condition. Their test enables take
+``scan_en``, as those of ``gemm_clock_gate`` do, so every chain shifts in
+``shift``. The tile has no such enable and keeps release 1.0's netlist.
+
+Layout
+~~~~~~
+
+Both levels run the released stage scripts in a copy of the flow
+(``build/gemm_lp/flow``) with release 1.2's constraints. The copy differs in these
+settings, each in ``flow/lp.mk``:
+
+==========================  =============================================================
+setting                     value
+==========================  =============================================================
+clock tree buffers          LVT BUFx4, BUFx6f and BUFx8, with a BUFx12f root
+price of power              10% of area for 1% of power in the tile, 3% in the top, in
+                            placement and repair
+scan inputs into tile       ``scan_in[0]`` to ``scan_in[7]`` routed on M5 and M6 from their
+column 0                    west pins
+tile scan input hold        hold buffers between a tile's scan input and its chain's first
+                            register removed while that register keeps 5 ps of hold at FF
+threshold swaps             LVT cells of the tile with more than 60 ps of setup slack take
+                            RVT, while the tile's worst setup slack keeps 15 ps
+==========================  =============================================================
+
+The scan inputs into tile column 0 enter on the west edge, about 195 um of wire
+from the tiles' own scan pins, and each tile pads its scan inputs with hold buffers
+for the -27 ps hop between tiles, which the first tile of each row does not need
+from the top. On 445 ps in ``func`` that class met by only 4.2 ps in release 1.2.
+
+Power
+~~~~~
+
+On the bench's sustained workload at TT, a tile may draw at most 6.762 mW and the
+top's own logic at most 17.465 mW, release 1.2's figures, and the eight tiles and
+the top's own logic together at most 64.405 mW, 10% under release 1.2's 71.561 mW.
+The memories keep release 1.2's accesses and their figure is reported, so the
+engine may draw at most 100.515 + 64.405 = 164.92 mW. Leakage at SS, 0.63 V, 100 C
+may not exceed release 1.2's 93.3 uW a tile and 414.6 uW in the top's own cells.
+``make lp-checks`` takes the top's own share and the sum of the logic from
+sign-off's power report of both levels.
+
+Every other target of release 1.2 stays at 889 ps, with the grade's checks: setup
+at SS and hold at FF in both modes, the seams and the whole design's flat timing,
+the skew across the hierarchy within 90 ps with its split, at most 595 ps of
+insertion, the port registers within 30 ps, the drop shares of 1.0% and 2.0%, SLVT
+at most 32% of each level, pin offset 0, the channels, the M7 bands and a result
+tile interval of at most 2,450 cycles.
