@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Version 1.4, power recovery (not released)
+------------------------------------------
+
+Release 1.4 of Boonville-GEMM is release 1.2's function at 889 ps with REVISION
+0x0104, laid out anew in release 1.2's slot to draw less power. Its levels are
+``gemm_tile_lp`` and ``gemm_lp``. Both were built and signed off in the working
+build lp-1 at commit ``096bf00``: SIGNOFF PASS on ``gemm_tile_lp`` (28 checks) and
+SIGNOFF PASS on ``gemm_lp`` (30). It is not released: the project's flat timing check
+fails on the skew split, and neither the release run from a fresh clone nor
+``signoff run --release`` was made. Release 1.2 stays the product at 1.125 GHz.
+
+The register
+~~~~~~~~~~~~
+
+REVISION reads 0x0104 (major release 1, minor release 4), and a write to it is
+answered with 0x0104. Every other register, port and cycle count is release
+1.2's, and ``make trace-compare`` holds every output of the engine to release
+1.2's on both edges of both clocks in every bench run.
+
+What changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing of the slot: the outline, every pin, the pin order, the M7 bands and
+  both supply nets' shapes are release 1.2's (the drop-in check passed in lp-1),
+  and so are the constraints, the port budgets in ``func`` included.
+- Power: the eight tiles and the top's own logic draw 63.970 mW on the bench's
+  workload at TT, against 71.561 mW in release 1.2, and the engine 164.48 mW
+  (estimates).
+- Leakage at SS and 100 C: 87.4 uW a tile and 343.5 uW in the top's own cells,
+  against 93.3 and 414.6 uW.
+- Views: a chip must time release 1.4 with its own views; ``make handoff-1.4``
+  gathers the same 22 files as release 1.2's into ``build/handoff_1.4``, and did
+  so in lp-1.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure comes from lp-1: the whole sign-off runs of both levels (sign-off),
+``make lp-checks`` (checks), ``flow/grade_slvt.py`` (report) and the cell count
+(cells).
+
+=======================================  ==================================  ========
+figure                                   value                               run
+=======================================  ==================================  ========
+clock                                    889 ps (1.125 GHz)                  sign-off
+result tile interval (at most 2,450)     2,066 cycles                        sign-off
+setup at SS in ``func``, tile / top      +23.7 ps / +15.3 ps                 sign-off
+hold at FF in ``func``, tile / top       +5.7 ps / +13.3 ps                  sign-off
+setup at SS in ``shift``, top            +681.7 ps                           sign-off
+whole flat design, setup / hold          +13.3 ps / +11.4 ps in ``func``,    checks
+                                         +680.4 ps / +11.4 ps in ``shift``
+worst seam, setup / hold                 +92.3 ps / +23.7 ps                 checks
+clock skew across the hierarchy          95.9 ps (target 90 ps), missed      checks
+memory clock leads, latest flop          56.9 to 65.0 ps before the flop     checks
+                                         mean, latest flop 30.8 ps after it
+                                         (at most 25), missed
+insertion at the tile flops              522.5 ps (limit 595 ps)             checks
+power on the workload at TT              164.48 mW (estimate; limit          sign-off
+                                         164.92)
+power of a tile / the top's own logic    6.619 mW / 11.020 mW (limits        sign-off,
+                                         6.762 / 17.465)                     checks
+tiles and own logic together             63.970 mW (limit 64.405)            checks
+SLVT share, tile / top                   0.0% / 1.9% (limit 32%)             checks
+leakage at SS and 100 C, tile / top's    87.4 uW / 343.5 uW (limits 93.3 /   report
+own cells                                414.6)
+placed cells of the whole engine         192,474, and 2,060 spare cells      cells
+die area, tile / top                     3,741.1 um2 / 71,919.1 um2          sign-off
+=======================================  ==================================  ========
+
+Open
+~~~~
+
+- The skew split of the flat timing check: 95.9 ps of skew (limit 90), the latest
+  flop 30.8 ps after the mean (at most 25) and one memory clock 65.0 ps before it
+  (window 55 to 65). The clock gates that synthesis adds spread the top's flops,
+  and the 8 ps by which tile column 0 is clocked late, for its scan inputs, puts
+  the latest tile flops past the limit (run record "Power recovery of release
+  1.4").
+- The top's hold buffers rose from 2,945 to 3,353; their causes at the operand
+  inputs and in the route stage were not taken.
+- No release run, no timed ``make signoff`` of seven levels from a fresh clone, no
+  ``signoff run --release`` and no extra DRC draws.
+
 Version 1.3, the 1.2 GHz grade
 ------------------------------
 
@@ -522,11 +605,13 @@ target                       builds
 ``make cell-count``          the placed cells of both levels by kind and of the whole engine
 ===========================  ==============================================================
 
-``make ci``, which CI runs through ``.ci/run``, has nine steps: the model's checks,
-sign-off's lock, design, bench, coverage and mutants checks at both levels and on
-the patched sources of releases 1.2 and 1.3, the tile's flow through placement
-with the proof of its netlist against the RTL, early sign-off of both placed
-levels, and the floorplan and scan checks. It ends with a line that counts the
-steps that passed and failed. A run of ``.ci/run`` on a clean clone of commit
-``7a37211`` passed all nine steps in 24 minutes, with one DRC draw running beside
-it.
+``make ci``, which CI runs through ``.ci/run``, has eleven steps: the model's
+checks, sign-off's lock, design, bench, coverage and mutants checks at both levels
+and on the patched sources of releases 1.2, 1.3 and 1.4, the output traces of
+release 1.4 against release 1.2's with the comparison seen failing on a delayed
+output, the tile's flow through placement with the proof of its netlist against
+the RTL, early sign-off of both placed levels, and the floorplan and scan checks.
+It ends with a line that counts the steps that passed and failed. A run of
+``.ci/run`` on a clean clone of commit ``7a37211`` passed the nine steps it then
+had in 24 minutes, and one on a clean clone of ``096bf00`` passed all eleven in 38
+minutes, while a sign-off of ``gemm_lp`` ran beside it.

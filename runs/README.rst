@@ -394,3 +394,14 @@ The record of each run that decided something is linked in the last column.
      - 16,989 / 64,536 (+ 180 / 620 spares)
      - 2,571 / 9,913
      - `release run <release_run.rst>`_
+   * - lp-1
+     - gemm_tile_lp, gemm_lp, and flat
+     - release 1.4 in the working build (layout scripts of ``096bf00``): GDS of both levels, whole sign-off with ``--record`` of both (SIGNOFF PASS, 28 and 30 checks passed), ``make lp-checks`` with the flat check failing on the skew split (95.9 ps); tiles and own logic 63.970 mW
+     - +23.7 / +15.3
+     - 0
+     - +5.7 / +13.3
+     - none
+     - 0
+     - 16,951 / 56,866 (+ 180 / 620 spares)
+     - 2,558 / 9,180
+     - `power recovery <power_recovery.rst>`_

@@ -41,6 +41,20 @@ gemm_eco,setup_slack_ns,0.004244
 gemm_eco,synth_cells,45505
 gemm_eco,timed_endpoints,63790
 gemm_eco,wire_length_um,476166
+gemm_lp,bench_tile_cycles,2066
+gemm_lp,cell_area_um2,9179.98
+gemm_lp,core_area_um2,71188
+gemm_lp,die_area_um2,71919.1
+gemm_lp,excepted_endpoints,32
+gemm_lp,exceptions,14
+gemm_lp,hold_slack_ns,0.013333
+gemm_lp,max_delays_ns,0.889
+gemm_lp,period_ns,0.889
+gemm_lp,power_mw,164.48
+gemm_lp,setup_slack_ns,0.015279
+gemm_lp,synth_cells,36247
+gemm_lp,timed_endpoints,64126
+gemm_lp,wire_length_um,452106
 gemm_tile,bench_tile_cycles,2066
 gemm_tile,cell_area_um2,2582.42
 gemm_tile,core_area_um2,3602.78
@@ -69,3 +83,17 @@ gemm_tile_1200,setup_slack_ns,0.023326
 gemm_tile_1200,synth_cells,14880
 gemm_tile_1200,timed_endpoints,11914
 gemm_tile_1200,wire_length_um,70011.7
+gemm_tile_lp,bench_tile_cycles,2066
+gemm_tile_lp,cell_area_um2,2558.02
+gemm_tile_lp,core_area_um2,3602.78
+gemm_tile_lp,die_area_um2,3741.11
+gemm_tile_lp,excepted_endpoints,20
+gemm_tile_lp,exceptions,10
+gemm_tile_lp,hold_slack_ns,0.005728
+gemm_tile_lp,max_delays_ns,10.889
+gemm_tile_lp,period_ns,0.889
+gemm_tile_lp,power_mw,6.61864
+gemm_tile_lp,setup_slack_ns,0.023722
+gemm_tile_lp,synth_cells,14880
+gemm_tile_lp,timed_endpoints,11914
+gemm_tile_lp,wire_length_um,69219.4
