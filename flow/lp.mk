@@ -41,7 +41,8 @@ LP_SCAN_INPUT_LAYERS := M5-M6
 
 # lateness of the clocks of tile column 0 against the other tiles (ps), release 1.2's 8 ps for the scan
 # inputs into them; at 0 those missed by up to 9.7 ps, since only the tile's scan inputs 0 and 2 keep 5 ps
-# of hold at FF without a buffer
+# of hold at FF without a buffer. The tree stage aims the tile feeds with it on estimated wires, and the
+# ECO stage aims them again on the routed wires (flow/lp/tile_feeds.tcl), the memory clocks after them.
 LP_COLUMN0_OFFSET := 8.0
 
 # hold at the fast corner (ps) that the tile's scan inputs keep when their hold buffers are trimmed after
@@ -110,6 +111,9 @@ $(LP_FLOW)/ready: $(LP_FLOW)/stamp
 	grep -qx 'set column0_offset 8.0' $(LP_FLOW)/flow/top_cts.tcl
 	sed -i 's/^set column0_offset 8.0$$/set column0_offset $(LP_COLUMN0_OFFSET)/' $(LP_FLOW)/flow/top_cts.tcl
 	grep -qx 'set column0_offset $(LP_COLUMN0_OFFSET)' $(LP_FLOW)/flow/top_cts.tcl
+	grep -qx 'set memory_lead 60.0' $(LP_FLOW)/flow/top_eco.tcl
+	sed -i 's|^set memory_lead 60.0$$|&\nset ::env(COLUMN0_OFFSET) $(LP_COLUMN0_OFFSET)\nsource flow/tile_feeds.tcl|' $(LP_FLOW)/flow/top_eco.tcl
+	grep -qx 'source flow/tile_feeds.tcl' $(LP_FLOW)/flow/top_eco.tcl
 	grep -qx 'global_connect' $(LP_FLOW)/flow/top_scan.tcl
 	sed -i 's|^global_connect$$|source flow/gate_test_enable.tcl\nglobal_connect|' $(LP_FLOW)/flow/top_scan.tcl
 	grep -qx 'source flow/gate_test_enable.tcl' $(LP_FLOW)/flow/top_scan.tcl
@@ -190,7 +194,7 @@ $(LP_TILE)/stamps/final_checks: $(LP_TILE)/6_final.odb FORCE
 	$(call lp_stamp,$(LP_FLOW)/stamp $<,$(LP_TILE_FINAL_CHECKS))
 
 $(LP_TILE)/stamps/views: $(LP_TILE)/6_final.odb $(LP_TILE)/6_final.spef FORCE
-	$(call lp_stamp,$(LP_FLOW)/stamp $^,$(LP_TILE_VIEWS))
+	$(call lp_stamp,$(LP_FLOW)/stamp $(filter-out FORCE,$^),$(LP_TILE_VIEWS))
 
 $(LP_TILE)/2_1_floorplan.odb: $(LP_TILE)/stamps/2_1_floorplan
 	$(LP_TILE_FLOORPLAN)
@@ -274,13 +278,13 @@ $(LP_TOP)/stamps/6_finish: $(LP_TOP)/5_3_eco.odb FORCE
 	$(call lp_stamp,$(LP_FLOW)/stamp $< $(LP_TILE_VIEWS_FILES),$(call lp_top,flow/top_finish.tcl,6_finish))
 
 $(LP_TOP)/stamps/6_stream: $(LP_TOP)/6_final.odb $(LP_TILE)/6_final.gds FORCE
-	$(call lp_stamp,$(LP_FLOW)/stamp $^,$(call lp_top,tools/stream_top.tcl,6_stream))
+	$(call lp_stamp,$(LP_FLOW)/stamp $(filter-out FORCE,$^),$(call lp_top,tools/stream_top.tcl,6_stream))
 
 $(LP_TOP)/stamps/views: $(LP_TOP)/6_final.odb $(LP_TOP)/6_final.spef FORCE
-	$(call lp_stamp,$(LP_FLOW)/stamp $^ $(LP_TILE_VIEWS_FILES),$(foreach corner,slow typical fast,$(call lp_top,flow/top_views.tcl,views_$(corner),CORNER=$(corner)) &&) true)
+	$(call lp_stamp,$(LP_FLOW)/stamp $(filter-out FORCE,$^) $(LP_TILE_VIEWS_FILES),$(foreach corner,slow typical fast,$(call lp_top,flow/top_views.tcl,views_$(corner),CORNER=$(corner)) &&) true)
 
 $(LP_TOP)/stamps/sdc: $(LP_TOP)/6_final.odb $(LP_TOP)/6_final.spef FORCE
-	$(call lp_stamp,$(LP_FLOW)/stamp $^ $(LP_TILE_VIEWS_FILES),$(foreach mode,func shift,$(call lp_top,flow/top_sdc.tcl,sdc_$(mode),MODE=$(mode) OUT=$(abspath $(LP_TOP))/gemm_$(mode).sdc) &&) true)
+	$(call lp_stamp,$(LP_FLOW)/stamp $(filter-out FORCE,$^) $(LP_TILE_VIEWS_FILES),$(foreach mode,func shift,$(call lp_top,flow/top_sdc.tcl,sdc_$(mode),MODE=$(mode) OUT=$(abspath $(LP_TOP))/gemm_$(mode).sdc) &&) true)
 
 $(LP_TOP)/1_floorplan.odb: $(LP_TOP)/stamps/1_floorplan
 	$(call lp_top,flow/top_floorplan.tcl,1_floorplan)
