@@ -107,6 +107,11 @@ checks:
 # runs each line that holds a recursive make even under -n, so the sign-off command stands on a line of
 # its own and the failures are gathered in a file.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
+# The chains lay out side by side, but their sign-off runs take turns: a top's run holds up to about 18 GB
+# (its own process, the timer of each mode and corner, the DRC windows), and three tops side by side ran
+# the 47 GB machine out of memory, which killed two of them.
+SIGNOFF_LOCK := build/signoff.lock
+SIGNOFF_RUN := flock $(SIGNOFF_LOCK) signoff run
 GRADE_READS_RELEASED := -o $(SYNTH_DIR)/gemm_tile.v -o $(TILE_DIR)/gemm_tile_slow.lib
 
 .PHONY: signoff-released signoff-grade
@@ -127,10 +132,10 @@ signoff:
 signoff-released:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(TOP_GOAL)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(SIGNOFF_FAILED); \
+	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo $$level >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-final eco-synth || echo eco-final >> $(SIGNOFF_FAILED)
-	signoff run signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_RUN) signoff/gemm_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_eco >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory eco-checks || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory check-flat_timing || echo flat_timing-1.1 >> $(SIGNOFF_FAILED)
 	python3 flow/checks/clock_compare.py $(CHECKS_DIR)/flat_timing/run.log build/checks_eco/flat_timing/run.log \
@@ -142,6 +147,6 @@ signoff-released:
 # Both levels' design files name the grade's copy of the sources, so the copy comes first.
 signoff-grade:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-source grade-tile-final
-	signoff run signoff/gemm_tile_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_1200 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_RUN) signoff/gemm_tile_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_1200 >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) grade-top-final
-	signoff run signoff/gemm_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_1200 >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_RUN) signoff/gemm_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_1200 >> $(SIGNOFF_FAILED)

@@ -71,6 +71,6 @@ lp-floorplan-checks: $(LP_TILE)/checks.passed $(LP_TILE)/final_checks.passed $(L
 .PHONY: signoff-lp
 signoff-lp:
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) lp-source lp-tile-final
-	signoff run signoff/gemm_tile_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_lp >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_RUN) signoff/gemm_tile_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_tile_lp >> $(SIGNOFF_FAILED)
 	$(MAKE) -f $(ROOT_MAKEFILE) --no-print-directory $(GRADE_READS_RELEASED) lp-synth lp-top-final
-	signoff run signoff/gemm_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_lp >> $(SIGNOFF_FAILED)
+	$(SIGNOFF_RUN) signoff/gemm_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || echo gemm_lp >> $(SIGNOFF_FAILED)
