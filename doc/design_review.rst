@@ -355,7 +355,8 @@ Release 1.4, power recovery
 The plan's section on release 1.4 was read in the same way before its layout work
 started, and gave the cases Y1 to Y5. Lp-1 is the working build of release 1.4 at
 commit ``096bf00``, from which both levels were signed off (run record "Power recovery
-of release 1.4").
+of release 1.4"); trial-1.4 is the build from a fresh clone of commit ``4902261``
+(run record "Release run", section Release 1.4, trial run).
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +383,12 @@ of release 1.4").
      - ``make release-guards``: 5 of 5 comparisons pass on releases 1.1 to 1.3,
        and ``make release-guards-fault`` sees the grade's GDS and view checks
        fail on their altered copies (run record "Guards of releases 1.1 and
-       1.2", section Release 1.3). The whole ``make signoff`` of seven levels
-       from a fresh clone has not been run or timed; that stays open.
+       1.2", section Release 1.3), and passed 5 of 5 in trial-1.4. In trial-1.4
+       ``make signoff`` rebuilt the seven levels from a fresh clone in 2 hours 32
+       minutes, but three top sign-offs ran side by side and the kernel killed
+       those of ``gemm`` and ``gemm_lp`` for want of memory; commit ``d2f5361``
+       makes the sign-offs take turns, and that ``make signoff`` has not been
+       run or timed. This case stays open.
    * - Y2
      - medium
      - Rounded power limits would fail a design that meets exactly 10% less logic
@@ -416,8 +421,8 @@ of release 1.4").
        bench, and ``make lp-holds-forced-high`` forces both high, which must give
        release 1.2's traces. The clock gates that synthesis adds sit on the
        RTL's own enables and are proved by sign-off's equivalence check.
-     - the faults check of ``gemm_lp`` in lp-1 and ``make lp-holds-forced-high``
-       (12 of 12 bench runs equal to release 1.2's).
+     - the faults check of ``gemm_lp`` in lp-1 and in trial-1.4, and ``make
+       lp-holds-forced-high`` (12 of 12 bench runs equal to release 1.2's).
    * - Y5
      - medium
      - Release 1.2's top met +4.2 ps, and the whole design 0.0 ps, on the scan
@@ -428,6 +433,7 @@ of release 1.4").
        and the tile's hold buffers between a scan input and its chain's first
        register are trimmed to 5 ps of hold at FF, since the top's wire gives
        column 0 the hold that the tile pads for the hop between tiles.
-     - ``make lp-scan-class`` on lp-1 (run record "Power recovery of release
-       1.4", section Scan inputs into tile column 0) and sign-off's timing of
-       ``gemm_lp``.
+     - ``make lp-scan-class`` on lp-1 and lp-2 (run record "Power recovery of
+       release 1.4", section Scan inputs into tile column 0) and sign-off's
+       timing of ``gemm_lp`` in trial-1.4, where the class is the top's worst
+       setup path at +28.5 ps (release 1.2: +4.2 ps).

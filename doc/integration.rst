@@ -29,14 +29,15 @@ Release 1.4 against release 1.2
 
 Release 1.4 carries release 1.2's function with REVISION 0x0104 and is laid out
 anew in release 1.2's slot to draw less power, at 889 ps and under release 1.2's
-constraints. It is signed off in the working build lp-1 but not released (release
-notes, section Version 1.4), so these notes give what would change for the chip.
+constraints. Both levels are signed off in a build from a fresh clone of commit
+``4902261``, but release 1.4 is not released (release notes, section Version 1.4),
+so these notes give what would change for the chip.
 
 These stay release 1.2's: the outline, every signal pin by name, direction, layer
 and track and so the pin order, the eleven M7 bands, both supply nets' shapes, the
 tile's outline and pins, every port budget and minimum delay in both modes, the
 scan ports' 445 ps in ``func``, the resets, the modes and ``ring_clk``. The drop-in
-check passed in lp-1 against release 1.2's abstract and DEF.
+check passed in that build against release 1.2's abstract and DEF.
 
 These change:
 
@@ -45,16 +46,18 @@ item                                         release 1.2      release 1.4
 ===========================================  ===============  ===============
 REVISION, node 0, address 0x4                0x0102           0x0104
 power of a tile at TT (estimate)             6.762 mW         6.619 mW
-power of the top's own logic at TT           17.465 mW        11.020 mW
-power of the engine at TT (estimate)         172.075 mW       164.48 mW
-leakage at SS and 100 C, tile / own cells    93.3 / 414.6 uW  87.4 / 343.5 uW
-skew of ``clk`` across the hierarchy         77.3 ps          95.9 ps
-latest ``clk`` arrival at a tile flop, SS    437.0 ps         486.0 ps
+power of the top's own logic at TT           17.465 mW        11.018 mW
+power of the engine at TT (estimate)         172.075 mW       164.478 mW
+leakage at SS and 100 C, tile / own cells    93.3 / 414.6 uW  87.4 / 342.9 uW
+skew of ``clk`` across the hierarchy         77.3 ps          79.6 ps
+insertion at the tile flops, SS              437.0 ps         515.9 ps
 ===========================================  ===============  ===============
 
-The skew and the arrival are those of the project's flat timing check, which
-fails on release 1.4's skew split (90 ps, the latest flop at most 25 ps after the
-mean). The top's registers with an enable sit behind clock gates, whose test
+The skew and the insertion are those of the project's flat timing check, which
+passes on release 1.4's skew split (90 ps, the latest flop 17.2 ps after the mean
+against at most 25 ps, the memory clocks 57.9 to 62.3 ps before it). The figures
+are those of the fresh-clone build of commit ``4902261`` (run record "Release run",
+section Release 1.4, trial run). The top's registers with an enable sit behind clock gates, whose test
 enables take ``scan_en``, so every chain shifts in ``shift`` as in release 1.2
 (``gemm_scan_chains.txt`` of the views gives their lengths).
 A chip must time release 1.4 with its own views (``make handoff-1.4``), and its

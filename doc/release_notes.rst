@@ -6,11 +6,16 @@ Version 1.4, power recovery (not released)
 
 Release 1.4 of Boonville-GEMM is release 1.2's function at 889 ps with REVISION
 0x0104, laid out anew in release 1.2's slot to draw less power. Its levels are
-``gemm_tile_lp`` and ``gemm_lp``. Both were built and signed off in the working
-build lp-1 at commit ``096bf00``: SIGNOFF PASS on ``gemm_tile_lp`` (28 checks) and
-SIGNOFF PASS on ``gemm_lp`` (30). It is not released: the project's flat timing check
-fails on the skew split, and neither the release run from a fresh clone nor
-``signoff run --release`` was made. Release 1.2 stays the product at 1.125 GHz.
+``gemm_tile_lp`` and ``gemm_lp``, and its layout scripts those of commit
+``4902261``. From a fresh clone of that commit with an empty build folder (run
+trial-1.4) both levels were built and signed off: SIGNOFF PASS on ``gemm_tile_lp``
+(28 checks) in ``make signoff`` and SIGNOFF PASS on ``gemm_lp`` (30) in a run by
+hand in the same build, after ``make signoff``'s own run of it had been killed for
+want of memory; ``make lp-checks`` passed there, and ``signoff run --release``
+gave SIGNOFF PASS on ``gemm_tile_lp`` (29) and ``gemm_lp`` (31)
+with nothing open. It is not released, since no
+``make signoff`` of the seven levels has passed whole from a fresh clone (section
+Open). Release 1.2 stays the product at 1.125 GHz.
 
 The register
 ~~~~~~~~~~~~
@@ -24,21 +29,20 @@ What changes for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Nothing of the slot: the outline, every pin, the pin order, the M7 bands and
-  both supply nets' shapes are release 1.2's (the drop-in check passed in lp-1),
-  and so are the constraints, the port budgets in ``func`` included.
-- Power: the eight tiles and the top's own logic draw 63.970 mW on the bench's
-  workload at TT, against 71.561 mW in release 1.2, and the engine 164.48 mW
+  both supply nets' shapes are release 1.2's (the drop-in check passed in
+  trial-1.4), and so are the constraints, the port budgets in ``func`` included.
+- Power: the eight tiles and the top's own logic draw 63.967 mW on the bench's
+  workload at TT, against 71.561 mW in release 1.2, and the engine 164.478 mW
   (estimates).
-- Leakage at SS and 100 C: 87.4 uW a tile and 343.5 uW in the top's own cells,
+- Leakage at SS and 100 C: 87.4 uW a tile and 342.9 uW in the top's own cells,
   against 93.3 and 414.6 uW.
 - Views: a chip must time release 1.4 with its own views; ``make handoff-1.4``
-  gathers the same 22 files as release 1.2's into ``build/handoff_1.4``, and did
-  so in lp-1.
+  gathers the same 22 files as release 1.2's into ``build/handoff_1.4``.
 
 Main figures
 ~~~~~~~~~~~~
 
-Every figure comes from lp-1: the whole sign-off runs of both levels (sign-off),
+Every figure comes from trial-1.4: the sign-off runs of both levels (sign-off),
 ``make lp-checks`` (checks), ``flow/grade_slvt.py`` (report) and the cell count
 (cells).
 
@@ -47,42 +51,44 @@ figure                                   value                               run
 =======================================  ==================================  ========
 clock                                    889 ps (1.125 GHz)                  sign-off
 result tile interval (at most 2,450)     2,066 cycles                        sign-off
-setup at SS in ``func``, tile / top      +23.7 ps / +15.3 ps                 sign-off
+setup at SS in ``func``, tile / top      +23.7 ps / +28.5 ps                 sign-off
 hold at FF in ``func``, tile / top       +5.7 ps / +13.3 ps                  sign-off
 setup at SS in ``shift``, top            +681.7 ps                           sign-off
-whole flat design, setup / hold          +13.3 ps / +11.4 ps in ``func``,    checks
-                                         +680.4 ps / +11.4 ps in ``shift``
-worst seam, setup / hold                 +92.3 ps / +23.7 ps                 checks
-clock skew across the hierarchy          95.9 ps (target 90 ps), missed      checks
-memory clock leads, latest flop          56.9 to 65.0 ps before the flop     checks
-                                         mean, latest flop 30.8 ps after it
-                                         (at most 25), missed
-insertion at the tile flops              522.5 ps (limit 595 ps)             checks
-power on the workload at TT              164.48 mW (estimate; limit          sign-off
+whole flat design, setup / hold          +16.1 ps / +8.0 ps in ``func``,     checks
+                                         +680.4 ps / +8.0 ps in ``shift``
+worst seam, setup / hold                 +79.7 ps / +25.3 ps                 checks
+clock skew across the hierarchy          79.6 ps (target 90 ps)              checks
+memory clock leads, latest flop          57.9 to 62.3 ps before the flop     checks
+                                         mean, latest flop 17.2 ps after it
+                                         (at most 25)
+insertion at the tile flops              515.9 ps (limit 595 ps)             checks
+power on the workload at TT              164.478 mW (estimate; limit         sign-off
                                          164.92)
-power of a tile / the top's own logic    6.619 mW / 11.020 mW (limits        sign-off,
+power of a tile / the top's own logic    6.619 mW / 11.018 mW (limits        sign-off,
                                          6.762 / 17.465)                     checks
-tiles and own logic together             63.970 mW (limit 64.405)            checks
+tiles and own logic together             63.967 mW (limit 64.405)            checks
 SLVT share, tile / top                   0.0% / 1.9% (limit 32%)             checks
-leakage at SS and 100 C, tile / top's    87.4 uW / 343.5 uW (limits 93.3 /   report
+leakage at SS and 100 C, tile / top's    87.4 uW / 342.9 uW (limits 93.3 /   report
 own cells                                414.6)
-placed cells of the whole engine         192,474, and 2,060 spare cells      cells
+placed cells of the whole engine         192,577, and 2,060 spare cells      cells
 die area, tile / top                     3,741.1 um2 / 71,919.1 um2          sign-off
 =======================================  ==================================  ========
 
 Open
 ~~~~
 
-- The skew split of the flat timing check: 95.9 ps of skew (limit 90), the latest
-  flop 30.8 ps after the mean (at most 25) and one memory clock 65.0 ps before it
-  (window 55 to 65). The clock gates that synthesis adds spread the top's flops,
-  and the 8 ps by which tile column 0 is clocked late, for its scan inputs, puts
-  the latest tile flops past the limit (run record "Power recovery of release
-  1.4").
-- The top's hold buffers rose from 2,945 to 3,353; their causes at the operand
+- ``make signoff`` from a fresh clone of ``4902261`` ran the top sign-offs of
+  three chains side by side, and the kernel killed those of ``gemm`` and
+  ``gemm_lp`` for want of memory; it ended after 2 hours 32 minutes.
+  Commit ``d2f5361`` makes the sign-offs take turns; that ``make signoff`` has not
+  been run, so its wall time against the 5 hours is not known, and no release run
+  was made (run record "Release run", section Release 1.4, trial run).
+- DRC judges a fifth of the top's 735 windows in each draw. The default draw (also
+  the release bars') and the draw of seed 2 passed on ``gemm_lp`` and together
+  reached 202 windows, and 533 were reached by neither; the draws of seeds 3 and 4
+  were still running when these notes were written.
+- The top's hold buffers rose from 2,945 to 3,454; their causes at the operand
   inputs and in the route stage were not taken.
-- No release run, no timed ``make signoff`` of seven levels from a fresh clone, no
-  ``signoff run --release`` and no extra DRC draws.
 
 Version 1.3, the 1.2 GHz grade
 ------------------------------

@@ -683,6 +683,12 @@ tile scan input hold        hold buffers between a tile's scan input and its cha
                             register removed while that register keeps 5 ps of hold at FF
 threshold swaps             LVT cells of the tile with more than 60 ps of setup slack take
                             RVT, while the tile's worst setup slack keeps 15 ps
+tile clock feeds            aimed again on the routed wires at the top's ECO stage, each
+                            tile's flops at the flop mean (column 0 8 ps later) within 3
+                            ps, by resizing, inserting or removing the delay buffer ahead
+                            of the feed or resizing the feed; the memory clock drivers are
+                            then sized to the resulting mean from every buffer of BUFx2 to
+                            BUFx16f in RVT and LVT
 ==========================  =============================================================
 
 The scan inputs into tile column 0 enter on the west edge, about 195 um of wire

@@ -405,3 +405,25 @@ The record of each run that decided something is linked in the last column.
      - 16,951 / 56,866 (+ 180 / 620 spares)
      - 2,558 / 9,180
      - `power recovery <power_recovery.rst>`_
+   * - lp-2
+     - gemm_lp, and flat
+     - lp-1 with the top's ECO stage and those after it run again at ``4902261``, the tile clock feeds and memory clocks aimed on the routed wires: flat check PASS (skew 79.6 ps, latest flop +17.2 ps), ``make lp-scan-class`` +16.3 ps; its sign-off in the working build was killed for want of memory
+     - (flat +16.1)
+     -
+     - (flat +8.0)
+     -
+     -
+     - 16,951 / 56,969 (+ 180 / 620 spares)
+     -
+     - `power recovery <power_recovery.rst>`_
+   * - trial-1.4
+     - all seven
+     - ``make signoff`` from a fresh clone of ``4902261`` (2 h 32 min, exit 2): SIGNOFF PASS on gemm_tile, gemm_tile_1200, gemm_tile_lp, gemm_1200 and gemm_eco, gemm and gemm_lp killed for want of memory and signed off again by hand (gemm_lp SIGNOFF PASS, 30 passed; gemm SIGNOFF PASS, 29 passed); release guards 5 of 5, grade checks and ``make lp-checks`` pass; ``signoff run --release`` SIGNOFF PASS on gemm_tile_lp (29 passed) and gemm_lp (31 passed); layouts of release 1.4 equal lp-2's
+     - +23.7 / +28.5 (1.4)
+     - 0
+     - +5.7 / +13.3 (1.4)
+     - none
+     - 0
+     - 16,951 / 56,969 (+ 180 / 620 spares)
+     - 2,558 / 9,188
+     - `release run <release_run.rst>`_

@@ -87,6 +87,7 @@ trial a                   +49.7      +10.4      +8.7        +6.5        +6.5
 trial r (RTL patch)                                                     -8.2
 trial s (M5 and M6)                                                     -3.5
 release 1.4 (lp-1)        +45.7      +45.4      +20.6       +18.0       +18.0
+lp-2 (tiles re-aimed)     +45.7      +45.4      +20.6       +16.3       +16.3
 ========================  =========  =========  ==========  ==========  ========
 
 The worst path of trial r runs from ``scan_in[2]`` on the west edge through ten
@@ -110,7 +111,10 @@ tiles for this class. Aimed at the mean with the others, the untrimmed scan inpu
 1 and 3 missed by up to 9.7 ps, so release 1.4 keeps the 8 ps. In lp-1 the class
 meets by +18.0 ps at the finished top in the flow's timing (``scan_in[3]``), by
 +15.3 ps in sign-off's timing of ``gemm_lp``, where it is the top's worst setup
-path, and the whole flat design by +13.3 ps in ``func`` on the same path.
+path, and the whole flat design by +13.3 ps in ``func`` on the same path. In lp-2,
+whose ECO stage lands tile (0, 0) at its 8 ps instead of about 2 ps after the mean,
+the same path meets by +28.5 ps in sign-off's timing and +16.1 ps in the flat
+timing.
 
 Power by part
 -------------
@@ -182,6 +186,8 @@ as above with ``repair_clock_tree -max_skew 20`` after     96.6    +29.4   9
 the tree
 as above with ``-max_skew 15``, or with                    92.6    +27.3   4
 ``-clone_clock_gates``
+lp-2: lp-1 with the tile feeds and memory clocks aimed     79.6    +17.2   0
+again on the routed wires
 =========================================================  ======  ======  ==========
 
 Release 1.2's top met 77.3 ps with the latest flop at +14.0 ps. In lp-1 the latest
@@ -193,37 +199,79 @@ up to 140 um, and the top's own flops spread over 43 to 50 ps (release 1.2: 27 p
 The memory clocks are aimed at the tree stage and their drivers resized on the
 extracted wires, and in these layouts one to four of them stay up to 2.5 ps
 outside the window. The tree builder's own options changed nothing, and its repair
-of the tree made the split worse. The split stays open (section Open).
+of the tree made the split worse.
+
+The cause lay below the tree builder. The tree stage aims each tile's clock feed
+on estimated wires, and the finished top of lp-1 had its tile clock pins 9 to 35
+ps earlier than the tree stage's log gave, by a different amount for each tile:
+the late arrival at SS of the tiles' flops, by tile, read in the flat timing of
+both netlists with their extraction by a short script that is not kept:
+
+==========  ==============  ==============
+tile        lp-1 mean (ps)  lp-2 mean (ps)
+==========  ==============  ==============
+(0, 0)      492.4           505.1
+(0, 1)      485.6           499.3
+(0, 2)      487.1           496.7
+(0, 3)      488.1           498.0
+(1, 0)      516.6           510.0
+(1, 1)      489.1           501.7
+(1, 2)      471.1           499.5
+(1, 3)      472.2           496.7
+spread      45.5            13.3
+==========  ==============  ==============
+
+In lp-1 tile (1, 0) lay 25 ps after the others of its row and tiles (1, 2) and
+(1, 3) 18 ps before, so the tiles' flops spread over 52 ps, against 20 ps in
+release 1.2. Each tile's flops spread over 13 ps only. The top's timer on its own
+extraction gave the same tile pin arrivals within 1 ps, so the ECO stage, which
+times the routed wires, can aim them. In lp-2 the ECO stage of the top
+(``flow/lp/tile_feeds.tcl``, set into the copy of the stage script by
+``flow/lp.mk``) aims each tile's flops at the flop mean, those of column 0 8 ps
+later as the tree stage does, in three rounds as the tiles move the mean: a tile
+more than 3 ps off has the delay buffer ahead of its feed resized, one inserted
+when it is early and has none, or, where no delay buffer lands it nearer, its feed
+resized. The memory clocks are then aimed at the resulting mean as before, with
+every buffer from BUFx2 to BUFx16f in RVT and LVT in place of the tree stage's
+eleven sizes. In lp-2 the ECO stage changed 16 feeds and delay buffers and 12
+memory clock drivers, and the flat timing check passed: 79.6 ps of skew, the latest
+flop 17.2 ps after the mean (tile (1, 0)), memory clocks 57.9 to 62.3 ps before it,
+whole-design setup +16.1 ps and hold +8.0 ps in ``func``, insertion 515.9 ps. The
+scan inputs into tile column 0 meet by +16.3 ps at the finished top in the flow's
+timing (``make lp-scan-class``). Only the ECO stage and those after it ran again
+for lp-2; the stages before it are lp-1's, whose scripts did not change.
 
 Hold, repair and leakage
 ------------------------
 
 Cells by kind, from ``flow/grade_slvt.py`` and ``flow/cell_count.py`` on the
-finished layouts of release 1.2 and lp-1:
+finished layouts of release 1.2 and lp-2 (lp-1's tile; lp-1's top had 1,796 tree
+buffers, 3,353 hold buffers and 56,866 placed cells):
 
 =======================  ========  ========  ========  ========
 cells                    tile 1.2  tile 1.4  top 1.2   top 1.4
 =======================  ========  ========  ========  ========
 synthesized logic        14,721    14,530    44,210    35,894
-clock tree               109       165       534       1,796
+clock tree               109       165       534       1,798
 timing and slew repair   588       916       17,088    14,616
-hold buffers             1,189     904       2,945     3,353
-placed cells             17,049    16,951    65,979    56,866
+hold buffers             1,189     904       2,945     3,454
+placed cells             17,049    16,951    65,979    56,969
 =======================  ========  ========  ========  ========
 
 The tile lost 285 hold buffers to the price of power and the two trimmed scan
 inputs, and its LVT cells with slack took RVT: 1,545 were swapped and 602 taken
 back to keep 15 ps of setup in the flow, 943 in all. The top's repair cells fell
-by 2,472 with the smaller netlist, but its hold buffers rose by 408. Their causes
+by 2,472 with the smaller netlist, but its hold buffers rose by 408 in lp-1, and
+by 101 more in lp-2, whose ECO stage moved the tile clocks. Their causes
 as named in the breakdown (the operand inputs' port registers clocked apart from
 the reference register at FF, and the route stage's padding) were not taken: the
 operand inputs' registers now sit behind clock gates, and a change of their
-clocking would have moved the skew split, which already fails. The engine's
-placed cells fell from 202,371 to 192,474.
+clocking would have moved the skew split, which failed until lp-2. The engine's
+placed cells fell from 202,371 to 192,577 (lp-2).
 
 Leakage at SS, 0.63 V, 100 C, summed from the kit's Liberty files over the placed
-cells: the tile 87.37 uW (release 1.2: 93.31 uW), the top's own cells 343.49 uW
-(414.64 uW); SLVT is 0.0% of the tile's cells and 1.9% of the top's. The tile's
+cells: the tile 87.37 uW (release 1.2: 93.31 uW), the top's own cells 342.86 uW
+in lp-2 and 343.49 uW in lp-1 (414.64 uW); SLVT is 0.0% of the tile's cells and 1.9% of the top's. The tile's
 leakage was 95.79 uW before the threshold swaps, over release 1.2's.
 
 Sign-off of lp-1, both runs whole and with ``--record``: ``gemm_tile_lp`` SIGNOFF
@@ -239,6 +287,22 @@ pin offset, scan shift, drop-in, floorplan, the trace comparison (12 of 12 runs)
 and the holds forced high pass, the own logic's share (11.020 mW) and the logic
 (63.969 mW) pass, and the flat timing check fails on the skew split.
 
+Sign-off of lp-2 came from a fresh clone of commit ``4902261`` with an empty build
+folder (run record "Release run", section Release 1.4, trial run), whose layouts
+of both levels equal the working build's lp-2 byte for byte. ``gemm_tile_lp``:
+SIGNOFF PASS (28 passed) in ``make signoff``, the same layout as lp-1's, and
+``signoff run --release`` SIGNOFF PASS (29 passed). ``gemm_lp``: ``make signoff``'s
+run was killed by the kernel for want of memory, and the run again by hand in the
+same folder with ``--record`` gave SIGNOFF PASS (30 passed): setup +28.5 ps at SS
+and hold +13.3 ps at FF in ``func``, +681.7 ps setup in ``shift``, IR drop 1.42%,
+port registers 14.6 ps from the mean, 164.478 mW, mutants 28 of 30, all six faults
+caught, DRC 0 violations in the default draw. ``make lp-checks`` then passed every
+check in that build: the flat timing (skew 79.6 ps, latest flop +17.2 ps, memory
+clocks 57.9 to 62.3 ps before the mean, whole design +16.1 ps setup and +8.0 ps
+hold in ``func``, worst seam +79.7 / +25.3 ps), the own logic's share (11.018 mW),
+the logic (63.967 mW against 64.405 mW), drop-in, trace comparison, forced-high
+holds, four-state, SLVT, pin offset and scan shift.
+
 What failed
 -----------
 
@@ -246,25 +310,23 @@ What failed
   tree the price of power gave nothing (trial v).
 - ``repair_timing -recover_power`` moved no cell at any percentage.
 - Evening out the top's tree after it was built, a tighter ``-max_skew`` and
-  copies of the clock gates did not bring the skew split back (section Clock tree
-  and the skew split).
+  copies of the clock gates did not bring the skew split back; aiming the tile
+  feeds again on the routed wires did (section Clock tree and the skew split).
 - Trimming the tile's scan input hold buffers to 2.5 ps, as the flow timed them,
   gave -0.3 ps of hold in sign-off; 5 ps stands.
 
 Open
 ----
 
-- The skew split of the project's flat timing check: 95.9 ps of skew against 90,
-  the latest flop 30.8 ps after the mean against 25, and one memory clock 65.0 ps
-  before it, just outside the window. ``make lp-checks`` fails on it, and so does
-  ``make signoff``.
 - The hold buffers of the operand inputs and of the route stage were not taken at
-  their causes, and the top's hold buffers rose.
-- Release 1.4 was built and signed off in the working build only. Neither a trial
-  ``make signoff`` of all seven levels from a fresh clone nor the release run was
-  made, so its wall time is not known, no ``signoff run --release`` was run on
-  ``gemm_tile_lp`` and ``gemm_lp``, and no DRC draw was added beside sign-off's
-  own. ``make handoff-1.4`` wrote the 22 views of lp-1 into ``build/handoff_1.4``.
+  their causes, and the top's hold buffers rose (2,945 in release 1.2, 3,454 in
+  lp-2).
+- ``make signoff`` of all seven levels ran once from a fresh clone, at
+  ``4902261``, and ended in 2 hours 32 minutes with the sign-offs of ``gemm`` and
+  ``gemm_lp`` killed for want of memory; the run with the sign-offs taking turns
+  (``d2f5361``) has not been made, so its wall time is not known and no release run
+  was made. ``signoff run --release`` passed ``gemm_tile_lp`` (29 checks) and
+  ``gemm_lp`` (31) with nothing open in that build (run record "Release run").
 - The memories have typical views only, so every power figure is an estimate.
 
 Commands
@@ -277,3 +339,7 @@ files, ``--only power`` and an ``--out`` of its own. lp-1 is ``make lp-final``,
 then ``signoff run signoff/gemm_tile_lp.toml --record`` and ``signoff run
 signoff/gemm_lp.toml --record``, the checks of ``make lp-checks`` and
 ``python3 flow/power_breakdown.py`` on release 1.2's and lp-1's sign-off folders.
+lp-2 is ``make lp-final`` after commit ``4902261`` in the same build, with the
+files of the tile and the top's routed database given to make with ``-o``, so that
+only the top's ECO stage and those after it ran again; its sign-off figures come
+from the fresh-clone build of the same commit.

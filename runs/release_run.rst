@@ -1,7 +1,157 @@
 Release run
 ===========
 
-This record holds the release runs of versions 1.3, 1.2, 1.1 and 1.0, newest first.
+This record holds the trial run of version 1.4 and the release runs of versions
+1.3, 1.2, 1.1 and 1.0, newest first.
+
+Release 1.4, trial run
+----------------------
+
+Commit ``4902261``, the layout scripts of release 1.4 with the tile feeds aimed
+again at the top's ECO stage, was cloned into a new folder whose build folder was
+new and empty. In it ran, from 22:26::
+
+  make signoff THREADS=4 TOP_THREADS=4 CHECK_THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_OPTIONS=--record
+
+It built release 1.1's tile, then ran the chain of releases 1.1 and 1.2, the
+grade's and release 1.4's side by side (``-j 3``). Files written, by the time of
+day of each file:
+
+=======================================  ========
+file                                     written
+=======================================  ========
+release 1.1's tile, GDS                  22:27
+the grade's tile and release 1.4's tile  22:29
+release 1.1's top, GDS                   22:35
+sign-off of the three tiles              23:03 to 23:05
+the grade's top and release 1.4's top    23:10
+release 1.2's top (the ECO), GDS         23:26
+=======================================  ========
+
+Every layout took minutes, and the sign-off runs took the rest. The three tile
+sign-offs ran side by side for 34 to 36 minutes. From 23:10 the tops of releases
+1.1, 1.3 and 1.4 were signed off side by side, each with eight jobs, beside a
+sign-off of release 1.4's top in the working build, a release run of release
+1.4's tile and three DRC draws, all started by hand. The machine has 47 GB, and
+the kernel's out-of-memory killer stopped the working build's sign-off at 23:18,
+the sign-off of ``gemm`` at 23:24 and that of ``gemm_lp`` at 23:34. The three
+DRC draws had been stopped at 23:20, after the first kill, so the last two
+came with the three top sign-offs of ``make signoff`` and the tile's release run
+alone: a top's sign-off holds up to about 18 GB (its own process of 7 to 9 GB, a
+timer for each mode and corner, the DRC windows).
+
+``make signoff`` ended after 2 hours 31 minutes 42 seconds with exit 2 and a peak
+of 13.7 GB in its largest process::
+
+  signoff: failed in gemm gemm_lp lp-checks
+
+Its verdicts::
+
+  SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemm_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+  SIGNOFF PASS gemm_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+  SIGNOFF PASS gemm_1200: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS gemm_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+``gemm`` and ``gemm_lp`` had no verdict, having been killed. Every check of
+releases 1.1 and 1.2 passed (the flat check with 77.3 ps of skew, as released),
+the release guards passed 5 of 5 comparisons, ``make grade-checks`` passed, and
+``make lp-checks`` passed but for the power share and the logic power, which read
+``gemm_lp``'s missing report::
+
+  release-guards: PASS, 5 of 5 comparisons, the GDS of releases 1.2 and 1.3 and the hand-off views of 1.1, 1.2 and 1.3 as released (129 s)
+  flat_timing: PASS worst seam setup 79.7 ps at SS, hold 25.3 ps at FF, skew 79.6 ps, tile insertion 515.9 ps
+  dropin: PASS, the same size (348.192 x 206.55 um), 587 signal pins, 46 VDD shapes and 43 VSS shapes, 587 pin order rows and 11 free M7 bands
+  power_share: FAIL, cannot run: [Errno 2] No such file or directory: 'build/signoff/gemm_lp/report.json'
+  logic_power: FAIL, cannot run: [Errno 2] No such file or directory: 'build/signoff/gemm_lp/report.json'
+
+Release 1.4's layouts in this build equal the working build's lp-2 byte for byte
+(GDS and DEF of both levels, compared by SHA-256). Commit ``d2f5361`` makes the
+chains' sign-off runs take turns under ``flock``, while their layouts still run
+side by side; that ``make signoff`` has not been run from a fresh clone.
+
+Sign-off again, by hand
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same folder, once ``make signoff`` had ended, ``gemm_lp`` and ``gemm`` were
+signed off again, and release 1.4's checks, its release bars, its hand-off and one
+more DRC draw followed::
+
+  signoff run signoff/gemm_lp.toml -j 8 --record
+  make lp-checks
+  signoff run signoff/gemm.toml -j 6 --record
+  signoff run signoff/gemm_tile_lp.toml -j 3 --release --out build/release/gemm_tile_lp
+  signoff run signoff/gemm_lp.toml -j 6 --release --out build/release/gemm_lp
+  make handoff-1.4
+  signoff run signoff/gemm_lp.toml -j 6 --only drc --seed 2 --out build/gemm_lp/drc_seed2
+
+The tile's release run took 67 minutes (23:07 to 00:14), beside ``make signoff``. ``gemm_lp``'s
+sign-off took 58 minutes (00:30 to 01:28), beside the end of ``make signoff`` and
+two DRC draws::
+
+  PASS  slack        36 of 36 items passed, 339 s
+  PASS  power        4 of 4 items passed, 1310 s
+  PASS  ir           2 of 2 items passed, 1602 s
+  PASS  mutants      2 of 2 items passed, 2301 s
+  PASS  drc          3 of 3 items passed, 3111 s
+  PASS  faults       6 of 6 items passed, 363 s
+  SIGNOFF PASS gemm_lp: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  figures: bench_tile_cycles=2066 synth_cells=36247 die_area_um2=71919 core_area_um2=71188 cell_area_um2=9187.9 wire_length_um=4.5233e+05 power_mw=164.48 period_ns=0.889 setup_slack_ns=0.028472 hold_slack_ns=0.013333 timed_endpoints=64126 exceptions=14 excepted_endpoints=32 max_delays_ns=0.889
+
+``make lp-checks`` then passed::
+
+  flat_timing: PASS worst seam setup 79.7 ps at SS, hold 25.3 ps at FF, skew 79.6 ps, tile insertion 515.9 ps
+  dropin: PASS, the same size (348.192 x 206.55 um), 587 signal pins, 46 VDD shapes and 43 VSS shapes, 587 pin order rows and 11 free M7 bands
+  power_share: PASS, own logic 11.018 mW (limit 17.465 mW), tiles 52.949 mW (largest 6.619, limit 6.762 mW each), memories 100.511 mW, sum 164.478 of 164.478 mW
+  logic_power: PASS, tiles 52.949 mW (gemm_tile_lp, 6.619 mW each) and own logic 11.018 mW, 63.967 mW against 64.405 mW; engine 164.478 mW
+  lp-checks: PASS
+
+with the four-state run, the SLVT share (0.0% and 1.9%), the pin offset, scan
+shift of both levels, the floorplan checks, the trace comparison on every bench run
+and the forced-high holds. ``make handoff-1.4`` wrote the 22 views into
+``build/handoff_1.4``.
+
+Results of the runs by hand::
+
+  SIGNOFF PASS gemm_tile_lp: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels   (release bars)
+  SIGNOFF PASS gemm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS gemm_lp: 31 passed; not applicable: frozen, antenna, rebuilt   (release bars)
+
+``gemm``'s sign-off took 79 minutes (01:16 to 02:35) and recorded the figures of
+release 1.1's top that ``runs/signoff.csv`` already held, and ``gemm_lp``'s
+release run 81 minutes (01:28 to 02:49), the two side by side with one DRC draw.
+Nothing was open at either level of release 1.4.
+
+DRC draws of ``gemm_lp``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC judges 147 of the top's 735 windows in each draw. The default draw
+ran in the sign-off of ``gemm_lp``; the release bars' run drew the same 147
+windows. The draws of other seeds ran with ``--only drc --seed N`` and an ``--out``
+of their own. ``flow/drc_draws.py place`` placed every window file of each draw
+and ``flow/drc_draws.py count`` joined the lists:
+
+=======  =======  ==========  =============  =======  ========
+seed     verdict  violations  stock markers  windows  time (s)
+=======  =======  ==========  =============  =======  ========
+default  PASS     0           106,944        147      3,111
+2        PASS     0           112,056        147      3,618
+=======  =======  ==========  =============  =======  ========
+
+Each draw also held the GDS to the database (every wire, via, pin and cell)::
+
+  drc_draws: default, 147 of 735 windows; /work/rel14/build/signoff/gemm_lp: pass, 0 violations, 106944 stock markers, items failed: none
+  drc_draws: seed2, 147 of 735 windows; /work/rel14/build/gemm_lp/drc_seed2: pass, 0 violations, 112056 stock markers, items failed: none
+  drc_draws: 2 draws reached 202 of 735 windows, 110 by one draw and 92 by more; 533 reached by none
+
+The window files were placed with 95% of their shapes within 1 um, as for the
+grade. The draws of seeds 3 and 4 were started later, seed 4 beside the release
+bars' run and seed 3 after it (a first start of seed 3 stopped at once, its folder
+holding files of an earlier stopped draw), and were still running when this record
+was written, so they are not counted. The release bars' draw fell on the default
+draw's 147 windows and counts once. The two draws reached 202 windows and left 533
+of 735 judged by none.
+
 
 Release 1.3
 -----------

@@ -42,7 +42,7 @@ gemm_eco,synth_cells,45505
 gemm_eco,timed_endpoints,63790
 gemm_eco,wire_length_um,476166
 gemm_lp,bench_tile_cycles,2066
-gemm_lp,cell_area_um2,9179.98
+gemm_lp,cell_area_um2,9187.88
 gemm_lp,core_area_um2,71188
 gemm_lp,die_area_um2,71919.1
 gemm_lp,excepted_endpoints,32
@@ -50,11 +50,11 @@ gemm_lp,exceptions,14
 gemm_lp,hold_slack_ns,0.013333
 gemm_lp,max_delays_ns,0.889
 gemm_lp,period_ns,0.889
-gemm_lp,power_mw,164.48
-gemm_lp,setup_slack_ns,0.015279
+gemm_lp,power_mw,164.478
+gemm_lp,setup_slack_ns,0.028472
 gemm_lp,synth_cells,36247
 gemm_lp,timed_endpoints,64126
-gemm_lp,wire_length_um,452106
+gemm_lp,wire_length_um,452328
 gemm_tile,bench_tile_cycles,2066
 gemm_tile,cell_area_um2,2582.42
 gemm_tile,core_area_um2,3602.78
