@@ -84,9 +84,8 @@ Open
   been run, so its wall time against the 5 hours is not known, and no release run
   was made (run record "Release run", section Release 1.4, trial run).
 - DRC judges a fifth of the top's 735 windows in each draw. The default draw (also
-  the release bars') and the draw of seed 2 passed on ``gemm_lp`` and together
-  reached 202 windows, and 533 were reached by neither; the draws of seeds 3 and 4
-  were still running when these notes were written.
+  the release bars') and the draws of seeds 2, 3 and 4 passed on ``gemm_lp`` and
+  together reached 254 windows; 481 were reached by none.
 - The top's hold buffers rose from 2,945 to 3,454; their causes at the operand
   inputs and in the route stage were not taken.
 

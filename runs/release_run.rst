@@ -74,8 +74,8 @@ Sign-off again, by hand
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same folder, once ``make signoff`` had ended, ``gemm_lp`` and ``gemm`` were
-signed off again, and release 1.4's checks, its release bars, its hand-off and one
-more DRC draw followed::
+signed off again, and release 1.4's checks, its release bars, its hand-off and
+three more DRC draws (N = 2, 3, 4) followed::
 
   signoff run signoff/gemm_lp.toml -j 8 --record
   make lp-checks
@@ -83,7 +83,7 @@ more DRC draw followed::
   signoff run signoff/gemm_tile_lp.toml -j 3 --release --out build/release/gemm_tile_lp
   signoff run signoff/gemm_lp.toml -j 6 --release --out build/release/gemm_lp
   make handoff-1.4
-  signoff run signoff/gemm_lp.toml -j 6 --only drc --seed 2 --out build/gemm_lp/drc_seed2
+  signoff run signoff/gemm_lp.toml -j 6 --only drc --seed N --out build/gemm_lp/drc_seedN
 
 The tile's release run took 67 minutes (23:07 to 00:14), beside ``make signoff``. ``gemm_lp``'s
 sign-off took 58 minutes (00:30 to 01:28), beside the end of ``make signoff`` and
@@ -136,21 +136,24 @@ seed     verdict  violations  stock markers  windows  time (s)
 =======  =======  ==========  =============  =======  ========
 default  PASS     0           106,944        147      3,111
 2        PASS     0           112,056        147      3,618
+3        PASS     0           110,028        147      2,488
+4        PASS     0           111,655        147      2,955
 =======  =======  ==========  =============  =======  ========
 
-Each draw also held the GDS to the database (every wire, via, pin and cell)::
+Each draw also held the GDS to the database (every wire, via, pin and cell).
+Seeds 3 and 4 ran from 02:36 side by side with six jobs each (a first start of
+seed 3 stopped at once, its folder holding files of an earlier stopped draw, and
+it ran again from 02:53 with eight). The release bars' draw fell on the default
+draw's 147 windows and counts once::
 
   drc_draws: default, 147 of 735 windows; /work/rel14/build/signoff/gemm_lp: pass, 0 violations, 106944 stock markers, items failed: none
   drc_draws: seed2, 147 of 735 windows; /work/rel14/build/gemm_lp/drc_seed2: pass, 0 violations, 112056 stock markers, items failed: none
-  drc_draws: 2 draws reached 202 of 735 windows, 110 by one draw and 92 by more; 533 reached by none
+  drc_draws: seed3, 147 of 735 windows; /work/rel14/build/gemm_lp/drc_seed3b: pass, 0 violations, 110028 stock markers, items failed: none
+  drc_draws: seed4, 147 of 735 windows; /work/rel14/build/gemm_lp/drc_seed4: pass, 0 violations, 111655 stock markers, items failed: none
+  drc_draws: 4 draws reached 254 of 735 windows, 85 by one draw and 169 by more; 481 reached by none
 
 The window files were placed with 95% of their shapes within 1 um, as for the
-grade. The draws of seeds 3 and 4 were started later, seed 4 beside the release
-bars' run and seed 3 after it (a first start of seed 3 stopped at once, its folder
-holding files of an earlier stopped draw), and were still running when this record
-was written, so they are not counted. The release bars' draw fell on the default
-draw's 147 windows and counts once. The two draws reached 202 windows and left 533
-of 735 judged by none.
+grade.
 
 
 Release 1.3
