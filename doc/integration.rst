@@ -562,41 +562,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each is synchronized by
 two flops inside and then resets its domain synchronously, one tile hop a cycle.
-
-==============  ======================  ============================================
-reset           minimum length          clears
-==============  ======================  ============================================
-``rst_n``       48 ``clk`` cycles       every ``clk`` register: load, split,
-                                        products, drain, sums, rounding, output,
-                                        sticky status and the ``clk`` side of each
-                                        clear
-``ring_rst_n``  16 ``ring_clk`` cycles  every ``ring_clk`` register: the ring
-                                        nodes, ENABLE (to 1), CONFIG, flits in
-                                        flight and the ring side of each clear
-==============  ======================  ============================================
-
-The lengths count cycles of running clocks. The length of ``rst_n`` includes three
-``ring_clk`` cycles in which the status synchronizers see the cleared status, and
-that of ``ring_rst_n`` includes the ``clk`` synchronizers of the enables, so both
-clocks must run while either reset is held.
-
-Either domain may be reset alone while the other runs (Boonville-GEMM interface,
-section Resets):
-
-- After ``rst_n`` alone, the tile in progress and the operands received are
-  discarded, and the next beat accepted starts a new tile. The ring keeps its
-  registers and goes on answering, and STATUS reads 0 once the synchronizers have
-  seen the reset.
-- After ``ring_rst_n`` alone, the packets in flight are lost, the enables return to
-  1 and CONFIG to 0, and the ``clk`` side takes them at the next result tile. The
-  tile in progress completes with the settings it started with.
-- While a reset is held, ``op_tready`` is low and ring flits are dropped.
-- The first operand beat may be sent in the first cycle in which ``op_tready`` is
-  high, within eight ``clk`` cycles after ``rst_n`` rises.
-- The first ring packet may start in the ``ring_clk`` cycle after the one in which
-  ``ring_rst_n`` rises, so that its header is sampled at the second rising edge
-  after the rise. STATUS reads its reset value from five ``ring_clk`` cycles after
-  the rise.
+Either domain may be reset alone while the other runs. The minimum lengths, the
+clocks they assume, what each reset clears and what the ports and registers show
+around each reset are given in Boonville-GEMM interface, section Resets.
 
 The bench runs ``reset_core``, ``reset_ring`` and ``reset_min`` passed in the
 sign-off run, on the RTL and on the netlists (run record "Release run").

@@ -39,9 +39,12 @@ ring_scan_out           out    3      ring_clk    scan chain outputs of the ``ri
 
 Every output is driven by a register. Both streams follow the AXI4-Stream rules: a
 beat transfers in a cycle in which valid and ready are both high, and a valid beat
-and its data are held until it transfers. ``op_tready`` and ``res_tvalid`` are low
-while ``rst_n`` is asserted and for the cycles that the synchronizer adds;
-``op_tready`` rises within eight ``clk`` cycles after ``rst_n`` rises.
+and its data are held until it transfers. ``rst_n`` holds ``op_tready`` and
+``res_tvalid`` low. Both can still be high at the first four rising edges of
+``clk`` after ``rst_n`` falls (five where the synchronizer resolves late), so a
+beat can transfer at any of them, and they are low after the last of these until
+the reset ends. ``op_tready`` rises within eight ``clk`` cycles after ``rst_n``
+rises. ``ring_rst_n`` makes the ring drop its flits (section Resets).
 
 Operand stream
 --------------
@@ -145,7 +148,8 @@ read 0 there, so software takes 0 as release 1.0 or 1.1. A write to REVISION is
 ignored and its response carries 0x0102. No access to it raises a status bit, and
 addresses 0x5 to 0xF of node 0 still read 0.
 The 1.2 GHz grade (release 1.3) has the same register, which reads 0x0103 (minor
-release 3 in bits 7:0), and a write to it is answered with 0x0103.
+release 3 in bits 7:0), and a write to it is answered with 0x0103. In release 1.4
+it reads 0x0104, and a write to it is answered with 0x0104.
 
 Tile node registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,14 +180,21 @@ b_parity       a byte of B at a tile's input fails its parity check
 
 A result that underflows to a subnormal or to zero sets no status bit.
 
-Status bits are set in the ``clk`` domain, stay set until cleared, and are read
-through two-flop synchronizers, so a read shows an event within ten ``ring_clk``
-cycles of it (about three). A clear is a four-phase request and acknowledge. Writing 1 to
-``CLEAR.request`` raises the request; the ``clk`` side clears the node's status
-bits once, in the cycle in which it sees the request rise, and raises the
-acknowledge; the request then falls, and then the acknowledge. A write of 1 while
-``request`` or ``acknowledge`` reads 1 is ignored. An event in the same ``clk``
-cycle as the clear is kept. A reset of either domain returns the handshake to idle.
+Status bits are set in the ``clk`` domain and stay set until a clear or ``rst_n``
+clears them. They are read through two-flop synchronizers, so a read shows an
+event within ten ``ring_clk`` cycles of it (about three). The synchronizers have no
+reset, so ``ring_rst_n`` alone does not change STATUS: a read after a ring reset
+shows the bits that were set before it.
+
+A clear is a four-phase request and acknowledge. Writing 1 to ``CLEAR.request``
+raises the request; the ``clk`` side clears the node's status bits once, in the
+cycle in which it sees the request rise, and raises the acknowledge; the request
+then falls, and then the acknowledge. Once ``CLEAR.request`` reads 0, a STATUS read
+sent after that response shows the cleared bits and any event since. A write of 1
+while ``request`` or ``acknowledge`` reads 1 is ignored. An event in the same
+``clk`` cycle as the clear is kept. A ring reset returns the handshake to idle, and
+a clear still pending when ``rst_n`` alone is asserted runs once more as the reset
+ends (section Where requests meet).
 
 Enables and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,9 +202,11 @@ Enables and configuration
 ``ENABLE`` and ``CONFIG.parity_test`` live in the ``ring_clk`` domain and reach the
 ``clk`` domain through synchronizers. Each is taken at the first product of a
 result tile, so a write, or a ring reset, during a tile applies from the next tile
-that starts its products. A tile takes its enable at the first product that
-follows a cycle without a valid product at its input; the products of one result
-tile are contiguous.
+that starts its products. At the ports, a write whose response has returned before
+the last operand beat of a tile transfers applies to that tile, and a write sent
+after the tile's first result beat applies from a later tile. A tile takes its
+enable at the first product that follows a cycle without a valid product at its
+input; the products of one result tile are contiguous.
 
 A disabled tile computes nothing and drains zeros, so each of its results is +0,
 or the default NaN where its row or column holds an infinity or a NaN. Its hop
@@ -213,31 +226,55 @@ reset          minimum length      what it clears
 rst_n          48 ``clk`` cycles   every ``clk`` register: the operand load, split,
                                    products, drain, sums, rounding and output;
                                    sticky status; the ``clk`` side of each clear
-ring_rst_n     16 ``ring_clk``     every ``ring_clk`` register: the nodes,
-               cycles              ENABLE (to 1), CONFIG, flits in flight, the ring
-                                   side of each clear
+ring_rst_n     16 ``ring_clk``     the ``ring_clk`` registers of the nodes, ENABLE
+               cycles              (to 1), CONFIG and the ring side of each clear;
+                                   not the synchronizers
 =============  ==================  ================================================
 
-A reset of one domain alone leaves the other running. After ``rst_n`` alone, the
-tile in progress and the operands received are discarded, and the next beat that
-the engine accepts after the reset starts a new tile. The ring keeps its registers
-and goes on answering; STATUS reads as 0 once the synchronizers have seen the
-reset. After ``ring_rst_n`` alone, the packets in flight are lost, the enables
-return to 1 and CONFIG to 0, and the ``clk`` side takes them at the next result
-tile; the tile in progress completes with the settings it started with. While a
-reset is asserted, ``op_tready`` is low and ring flits are dropped. The first
-operand beat after a reset may be sent in the first cycle in which ``op_tready``
-is high. The first ring packet after a ring reset may start in the ``ring_clk``
-cycle that follows the one in which ``ring_rst_n`` rises, so that its header is
-sampled at the second rising edge of ``ring_clk`` after the rise; a flit sampled
-at the first edge may be dropped. STATUS reads its reset value from five
-``ring_clk`` cycles after ``ring_rst_n`` rises.
+A reset of one domain alone leaves the other running. Each reset reaches its logic
+through a two-flop synchronizer, and ``rst_n`` also through the top's reset
+register, so a port follows a reset some edges after it reaches the pin. A
+synchronizer that resolves late adds one edge to each figure below that is counted
+from a fall, and the figures counted from a rise already allow for it.
+
+``rst_n`` holds ``op_tready`` and ``res_tvalid`` low. Both can still be high at the
+first four rising edges of ``clk`` after ``rst_n`` falls, so a beat can transfer at
+any of them. The fourth edge resets their registers together with the load unit
+and the rounder, so they are low after it. An operand beat that transfers at these
+edges is discarded with the tile in progress, and a result tile whose last beat has
+not transferred by then is cut short, with no beat carrying ``res_tlast``. After
+``rst_n`` alone, the tile in progress and the operands received are discarded, and
+the next beat that the engine accepts after the reset starts a new tile. The first
+operand beat may be sent in the first cycle in which ``op_tready`` is high. The
+ring keeps its registers and goes on answering, and STATUS reads as 0 once the
+synchronizers have seen the reset.
+
+``ring_rst_n`` makes the ring drop its flits and leaves STATUS as it is (section
+Status bits). Node 0 drops every flit sampled at ``ring_in`` from the first rising
+edge of ``ring_clk`` after ``ring_rst_n`` falls. Flits already inside travel on
+ahead of the reset, which moves one hop a cycle. A packet in flight when
+``ring_rst_n`` falls may therefore still be performed at its node (a CLEAR write
+then clears), ``ring_out`` can still carry a flit at the first three rising edges
+after the fall, and the packet's response may be lost or leave the ring in part.
+After ``ring_rst_n`` alone, the enables return to 1 and CONFIG to 0, and the
+``clk`` side takes them at the next result tile. The tile in progress completes
+with the settings it started with.
+
+The first header after a ring reset may be sampled at ``ring_in`` at the third
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises at the earliest, and flits
+sampled at the first two edges may be dropped. The second edge is not enough,
+because a rise that reaches the synchronizer just before the first edge, or a first
+synchronizer flop that resolves to 0 there, holds the ring in reset until the third.
 
 The minimum length of ``rst_n`` covers the synchronizer, the eight hops of the
 reset through the tiles, and the three ``ring_clk`` cycles in which the status
 synchronizers must see the cleared status (8 + 2 + 3 x 10 ns / 0.889 ns, rounded
 up with margin). That of ``ring_rst_n`` covers the synchronizer, the hops of the
 ring reset through both tile rows, and the ``clk`` synchronizers of the enables.
+The engine is specified at its rated periods only (``clk`` 889 ps, or 833 ps for
+the grade, and ``ring_clk`` 10 ns), in any phase relation between the two, and the
+minimum lengths assume them. They count cycles of running clocks, so both clocks
+must run while either reset is held.
 
 Where requests meet
 -------------------
@@ -252,6 +289,10 @@ a write and a read of one register in       served in ring order; the read retur
 consecutive packets                         the written value
 CLEAR written while a clear is in progress  the write is ignored
 status event in the cycle of a clear        the event is kept
+STATUS read sent after a response in which  shows the cleared bits and any event
+``CLEAR.request`` reads 0                   since
+``rst_n`` while a clear is pending          the clear runs once more as the reset
+                                            ends and the handshake completes
 enable written during a tile's products     applies from the next tile
 ring reset during a tile's products         the tile completes with its settings
 ``res_tready`` low at any point             the engine stalls; no result is lost or

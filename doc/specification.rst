@@ -251,9 +251,12 @@ products of tile n end, and overlaps the last drain and the rounding of tile n,
 which end about 205 cycles later. The products of tile n + 1 start when its split
 ends. The load of tile n + 2 (512 beats) overlaps the products of tile n + 1. The
 interval between tiles is about 260 + 1,792 + 20 = 2,070 cycles, against the
-2,450 required, and the first tile takes about 2,800 cycles from its first beat.
-The RTL takes 269 cycles for a split, and the bench's sustained workload measures
-an interval of 2,066 cycles and 2,802 cycles for the first tile.
+2,450 required, and the first tile takes about 2,800 cycles. The interval is
+counted between the transfers of consecutive tiles' last result beats, and the
+first tile's cycles from the transfer of its first operand beat to that of its last
+result beat. The RTL takes 269 cycles for a split, and the bench's sustained
+workload measures an interval of 2,066 cycles and 2,802 cycles for the first tile
+at 8 rows.
 
 Memories
 --------
