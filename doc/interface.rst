@@ -241,8 +241,8 @@ from a fall, and the figures counted from a rise already allow for it.
 first four rising edges of ``clk`` after ``rst_n`` falls, so a beat can transfer at
 any of them. The fourth edge resets their registers together with the load unit
 and the rounder, so they are low after it. An operand beat that transfers at these
-edges is discarded with the tile in progress, and a result tile whose last beat has
-not transferred by then is cut short, with no beat carrying ``res_tlast``. After
+edges is discarded with the reset, and a result tile whose last beat has not
+transferred by then is cut short, with no beat carrying ``res_tlast``. After
 ``rst_n`` alone, the tile in progress and the operands received are discarded, and
 the next beat that the engine accepts after the reset starts a new tile. The first
 operand beat may be sent in the first cycle in which ``op_tready`` is high. The
