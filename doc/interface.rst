@@ -183,18 +183,18 @@ A result that underflows to a subnormal or to zero sets no status bit.
 Status bits are set in the ``clk`` domain and stay set until a clear or ``rst_n``
 clears them. They are read through two-flop synchronizers, so a read shows an
 event within ten ``ring_clk`` cycles of it (about three). The synchronizers have no
-reset, so ``ring_rst_n`` alone does not change STATUS: a read after a ring reset
+reset, so ``ring_rst_n`` alone does not change STATUS. A read after a ring reset
 shows the bits that were set before it.
 
 A clear is a four-phase request and acknowledge. Writing 1 to ``CLEAR.request``
 raises the request; the ``clk`` side clears the node's status bits once, in the
 cycle in which it sees the request rise, and raises the acknowledge; the request
-then falls, and then the acknowledge. Once ``CLEAR.request`` reads 0, a STATUS read
-sent after that response shows the cleared bits and any event since. A write of 1
-while ``request`` or ``acknowledge`` reads 1 is ignored. An event in the same
-``clk`` cycle as the clear is kept. A ring reset returns the handshake to idle, and
-a clear still pending when ``rst_n`` alone is asserted runs once more as the reset
-ends (section Where requests meet).
+then falls, and then the acknowledge. Once ``CLEAR.request`` reads 0 again, a
+STATUS read sent after that response shows the cleared bits and any event since. A
+write of 1 while ``request`` or ``acknowledge`` reads 1 is ignored. An event in the
+same ``clk`` cycle as the clear is kept. A ring reset returns the handshake to
+idle, and a clear still pending when ``rst_n`` alone is asserted runs once more as
+the reset ends (section Where requests meet).
 
 Enables and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,8 +227,8 @@ rst_n          48 ``clk`` cycles   every ``clk`` register: the operand load, spl
                                    products, drain, sums, rounding and output;
                                    sticky status; the ``clk`` side of each clear
 ring_rst_n     16 ``ring_clk``     the ``ring_clk`` registers of the nodes, ENABLE
-               cycles              (to 1), CONFIG and the ring side of each clear;
-                                   not the synchronizers
+               cycles              (to 1), CONFIG and the ring side of each clear,
+                                   but not the synchronizers
 =============  ==================  ================================================
 
 A reset of one domain alone leaves the other running. Each reset reaches its logic
@@ -290,7 +290,7 @@ consecutive packets                         the written value
 CLEAR written while a clear is in progress  the write is ignored
 status event in the cycle of a clear        the event is kept
 STATUS read sent after a response in which  shows the cleared bits and any event
-``CLEAR.request`` reads 0                   since
+``CLEAR.request`` reads 0 again             since the clear
 ``rst_n`` while a clear is pending          the clear runs once more as the reset
                                             ends and the handshake completes
 enable written during a tile's products     applies from the next tile
